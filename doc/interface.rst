@@ -376,10 +376,9 @@ chains take part. In IDLE the register itself does.
 
 The field control acts on each tile's returned ``response_start`` and
 ``response_done`` marks, so it sees a field exactly as the tile does. The
-marks of an even chain reach it 10 cycles after their group is at the west
-port, and those of an odd chain 11 cycles after, because the odd chains' top
-register stage lies on the sample path (specification 4.2). Windows are
-counted in the cycles in which the field control sees the marks.
+marks of every chain reach it 12 cycles after their group is at the west
+port (specification 4.3). Windows are counted in the cycles in which the
+field control sees the marks.
 
 7.2 Field starts
 ----------------

@@ -113,8 +113,12 @@ Port                       Dir   Width  Function
 ``read_data``              out   32     {Q, I}
 =========================  ====  =====  =========================================
 
-``store`` is given one cycle after the tile's ``response_done``. The unit
-reads the 16 response words and finishes the SRAM writes within 40 cycles.
+``store`` is given one cycle after the field control sees ``response_done``,
+which is two cycles after the tile's pulse on an odd chain and three on an
+even chain. The unit reads the 16 response words and finishes the SRAM
+writes within 40 cycles of the tile's pulse. The tile reads word 15 for it
+37 cycles after the pulse on an even chain, 10 cycles before a
+``sample_first`` at group 144 can have that word overwritten.
 ``scan_start`` is given only while ``store_busy`` is low, and ``stat_valid``
 follows it after a fixed number of cycles. A read request waits while an
 accumulation or a scan holds the SRAM.

@@ -341,13 +341,15 @@ pattern. The bound is 18.
 -----------------
 
 Each chain's field control acts on its tile's ``response_start`` and
-``response_done`` pulses, so it sees a field exactly as the tile does. An
-even chain's pulses take one top register, as an odd chain's samples take
-one ahead of its tile, so the field control sees every chain's pulses 11
-cycles after their group is at the west port. The windows below are
-therefore counted alike at the west port: a start joins or is dropped when
-it comes 1 to 16 cycles after the start that opened the window. The
-engine states are listed in the next table.
+``response_done`` pulses, so it sees a field exactly as the tile does.
+Every chain's pulses take one top register at the tile, because the route
+from a tile to the engine is too long for the field rules to follow it in
+one cycle at 888 ps. An even chain's pulses take a second register, to match
+the one that an odd chain's samples take ahead of its tile. The field
+control therefore sees every chain's pulses 12 cycles after their group is
+at the west port. The windows below are counted alike at the west port: a
+start joins or is dropped when it comes 1 to 16 cycles after the start that
+opened the window. The engine states are listed in the next table.
 
 ===========  ====================================================
 State        Meaning

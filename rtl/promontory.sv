@@ -174,10 +174,25 @@ module promontory
   wire  [CHAINS-1:0]        response_done;
   wire  [CHAINS-1:0]        response_start;
 
-  // Mark alignment: an even chain's marks take one register here, as an odd
-  // chain's samples take one ahead of its tile, so the field control sees
-  // every chain's marks 11 cycles after their group is at the west port
+  // Mark return: every chain's marks take one register at the tile side of
+  // the long route to the engine, to meet 888 ps. An even chain's take a
+  // second one, as an odd chain's samples take one ahead of its tile, so the
+  // field control sees every chain's marks 12 cycles after their group is at
+  // the west port.
   for (genvar c = 0; c < CHAINS; c++) begin : g_mark
+    logic done_near;
+    logic start_near;
+
+    always_ff @(posedge clk) begin
+      if (compute_rst) begin
+        done_near  <= 1'b0;
+        start_near <= 1'b0;
+      end else begin
+        done_near  <= tile_response_done[c];
+        start_near <= tile_response_start[c];
+      end
+    end
+
     if (c % 2 == 0) begin : g_even
       logic done_mark;
       logic start_mark;
@@ -187,16 +202,16 @@ module promontory
           done_mark  <= 1'b0;
           start_mark <= 1'b0;
         end else begin
-          done_mark  <= tile_response_done[c];
-          start_mark <= tile_response_start[c];
+          done_mark  <= done_near;
+          start_mark <= start_near;
         end
       end
 
       assign response_done[c]  = done_mark;
       assign response_start[c] = start_mark;
     end else begin : g_odd
-      assign response_done[c]  = tile_response_done[c];
-      assign response_start[c] = tile_response_start[c];
+      assign response_done[c]  = done_near;
+      assign response_start[c] = start_near;
     end
   end
 
