@@ -116,9 +116,28 @@ Port                       Dir   Width  Function
 ``store`` is given one cycle after the field control sees ``response_done``,
 which is two cycles after the tile's pulse on an odd chain and three on an
 even chain. The unit reads the 16 response words and finishes the SRAM
-writes within 40 cycles of the tile's pulse. The tile reads word 15 for it
-37 cycles after the pulse on an even chain, 10 cycles before a
-``sample_first`` at group 144 can have that word overwritten.
+writes within 40 cycles of the tile's pulse. The unit registers the tile's
+word twice, once in a register fed only by ``response_data`` and placed by
+the tile, and once beside the adders in the SRAM strip, so that the route of
+up to 300 um between the two has a cycle of its own. Steps of a store count
+from 0 in the cycle after ``store``, and word w takes the steps of the next
+table, each register taking its value at the end of the step.
+
+=====  ==========================================================
+Step   Word w
+=====  ==========================================================
+2w     ``response_select`` set to w
+2w+1   select registered in the tile
+2w+2   SRAM read of the stored word, word w registered in the tile
+2w+3   word w registered at the tile side of the route
+2w+4   word w registered beside the adders
+2w+5   SRAM write of the sum
+=====  ==========================================================
+
+The tile therefore reads word 15 in step 32, 36 cycles after its pulse on
+an even chain and 11 cycles before a ``sample_first`` at group 144 can have
+that word overwritten.
+
 ``scan_start`` is given only while ``store_busy`` is low, and ``stat_valid``
 follows it after a fixed number of cycles. A read request waits while an
 accumulation or a scan holds the SRAM.

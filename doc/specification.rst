@@ -408,10 +408,19 @@ holds taps 4(a - s*W/4) to 4(a - s*W/4) + 3 of sector s. Tap k of a word
 holds I in bits [32k+15:32k] and Q in bits [32k+31:32k+16]. Requests
 for one SRAM are served in a fixed order: accumulation first, then the
 statistics scan, then AHB-Lite reads. Accumulation reads and writes each
-word once per response, in at most 40 cycles after ``response_done``. An
-AHB-Lite read of a word that is being accumulated returns either its old or
-its new value, and the order is otherwise free. Words of sectors at or above
-S are never written by a field and keep their contents.
+word once per response, in at most 40 cycles after ``response_done``.
+
+For a tile's ``response_done`` pulse in cycle d, the top drives
+``response_select`` = w in cycles d + 2w + 4 and d + 2w + 5 on an odd chain,
+and one cycle later on an even chain. Word w is then at ``response_data``
+from cycle d + 2w + 6 on an odd chain and d + 2w + 7 on an even chain, while
+every word holds (section 3.3). The word takes two top registers on its way
+to the adders, one beside the tile and one in the SRAM strip, because the
+route between them is too long to share a cycle with the adders at 888 ps.
+
+An AHB-Lite read of a word that is being accumulated returns either its old
+or its new value, and the order is otherwise free. Words of sectors at or
+above S are never written by a field and keep their contents.
 
 4.5 Scan and ranking
 --------------------

@@ -28,7 +28,7 @@ module response_store
 
   // Word w is read from the SRAM at step 2w + 2 and written back at step
   // 2w + 5, so reads take the even steps and writes the odd ones. The tile
-  // returns word w four steps after its select is set at step 2w + 1.
+  // returns word w four steps after its select is set at step 2w.
   localparam int READ_FIRST  = 2;
   localparam int WRITE_FIRST = 5;
   localparam int READ_LAST   = READ_FIRST + 2 * (RESPONSE_WORDS - 1);
@@ -85,17 +85,47 @@ module response_store
   assign word          = step[0] ? write_word : read_word;
   assign address       = SRAM_ADDRESS'(sector * RESPONSE_WORDS + word);
 
-  // Tile readout: the select of word w is set at the end of step 2w + 1, the
-  // tile registers it and its word, and the word is registered here at the
-  // end of step 2w + 4, ready for the sum at step 2w + 5
+  // Tile readout: the select of word w is set at the end of step 2w, the
+  // tile registers it and its word, and the word is registered at the tile
+  // side at the end of step 2w + 3 and here at the end of step 2w + 4, ready
+  // for the sum at step 2w + 5. Word 0 is selected three or more cycles
+  // after the tile's done pulse, when every word is final.
   always_ff @(posedge clk) begin
     if (rst) begin
       response_select <= '0;
-    end else if (active && step[0] && (step < STEP_BITS'(2 * RESPONSE_WORDS))) begin
+    end else if (active && !step[0] && (step < STEP_BITS'(2 * RESPONSE_WORDS))) begin
       response_select <= WORD_SELECT'(step >> 1);
     end
   end
 
+  // Tile side stage. The route to the strip is up to 300 um, so the word
+  // takes a register fed only by the tile pin, which the placer keeps by the
+  // tile. Its gate is enabled by a registered copy of active, one step late,
+  // to keep the long route off the gate's enable.
+  logic                         readout_enable;
+  logic                         readout_clk;
+  logic [LANES*2*TAP_BITS-1:0]  readout_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      readout_enable <= 1'b0;
+    end else begin
+      readout_enable <= active;
+    end
+  end
+
+  clock_gate u_readout_gate (
+    .clk         (clk),
+    .enable      (readout_enable),
+    .test_enable (scan_en),
+    .gated_clk   (readout_clk)
+  );
+
+  always_ff @(posedge readout_clk) begin
+    readout_word <= response_data;
+  end
+
+  // Strip side stage
   logic                         response_clk;
   logic [LANES*2*TAP_BITS-1:0]  response_word;
 
@@ -107,7 +137,7 @@ module response_store
   );
 
   always_ff @(posedge response_clk) begin
-    response_word <= response_data;
+    response_word <= readout_word;
   end
 
   // Scale by 1/4 with half-up rounding, then add with saturation. The sum is
