@@ -471,7 +471,8 @@ period, 440 ps. The scan and test ports take about 40% of the period in
 ``func`` and 4,000 ps in ``shift``.
 
 P4's worst endpoint is ``scan_out[71]``, from tile 7's last chain on the
-north edge of row 3 to its port on the south edge, at -161.6 ps. The tile's
-outputs carry 306 ps of internal clock latency at SS, which the ideal clock
-of the placement does not offset, so this path is judged after the top's
-clock tree.
+north edge of row 3 to its port on the south edge, at -161.6 ps. With ideal
+clocks OpenSTA already puts a tile's internal registers at the ideal edge,
+using the view's clock-tree path, so the slack is real: the tile's own path
+to its pin and 300 um of route do not fit the port's budget. Each tile
+chain therefore ends in a top register beside its tile (specification 5.3).

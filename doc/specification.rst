@@ -523,9 +523,12 @@ chain lies in one clock domain. A tile has 9 chains, on ``scan_in[8:0]`` and
 ``scan_out[8:0]``, because its 8,099 flops after scan insertion exceed 8
 chains of 1,000. The top brings the tiles' 72 chains and its own 13
 (12 on ``clk`` for its 10,700 compute flops, 1 on ``hclk``) to the south
-edge, tile c on bits 9c to 9c+8 and the top's own on bits 72 to 84. In the
-RTL the scan outputs are
-tied low. Chains are stitched after placement. In ``shift`` both clocks run
+edge, tile c on bits 9c to 9c+8 and the top's own on bits 72 to 84. Each
+tile chain ends in one top register beside its tile, which is one more bit
+of the chain when it shifts, because the route from a tile in row 3 down to
+its port is too long for the port's 40% budget in ``func``. In the RTL the
+tile's scan outputs and the top's own are tied low. Chains are stitched
+after placement. In ``shift`` both clocks run
 at 10 ns, ``scan_en`` is 1 and every clock gate is open.
 
 6. AHB-Lite slave

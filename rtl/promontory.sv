@@ -215,6 +215,8 @@ module promontory
     end
   end
 
+  logic [CHAINS*TILE_SCAN-1:0] tile_scan_out;
+
   correlator_tile u_tile0 (
     .clk             (clk),
     .rst_n           (compute_reset_n),
@@ -230,7 +232,7 @@ module promontory
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[0*TILE_SCAN +: TILE_SCAN]),
-    .scan_out        (scan_out[0*TILE_SCAN +: TILE_SCAN])
+    .scan_out        (tile_scan_out[0*TILE_SCAN +: TILE_SCAN])
   );
 
   correlator_tile u_tile1 (
@@ -248,7 +250,7 @@ module promontory
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[1*TILE_SCAN +: TILE_SCAN]),
-    .scan_out        (scan_out[1*TILE_SCAN +: TILE_SCAN])
+    .scan_out        (tile_scan_out[1*TILE_SCAN +: TILE_SCAN])
   );
 
   correlator_tile u_tile2 (
@@ -266,7 +268,7 @@ module promontory
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[2*TILE_SCAN +: TILE_SCAN]),
-    .scan_out        (scan_out[2*TILE_SCAN +: TILE_SCAN])
+    .scan_out        (tile_scan_out[2*TILE_SCAN +: TILE_SCAN])
   );
 
   correlator_tile u_tile3 (
@@ -284,7 +286,7 @@ module promontory
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[3*TILE_SCAN +: TILE_SCAN]),
-    .scan_out        (scan_out[3*TILE_SCAN +: TILE_SCAN])
+    .scan_out        (tile_scan_out[3*TILE_SCAN +: TILE_SCAN])
   );
 
   correlator_tile u_tile4 (
@@ -302,7 +304,7 @@ module promontory
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[4*TILE_SCAN +: TILE_SCAN]),
-    .scan_out        (scan_out[4*TILE_SCAN +: TILE_SCAN])
+    .scan_out        (tile_scan_out[4*TILE_SCAN +: TILE_SCAN])
   );
 
   correlator_tile u_tile5 (
@@ -320,7 +322,7 @@ module promontory
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[5*TILE_SCAN +: TILE_SCAN]),
-    .scan_out        (scan_out[5*TILE_SCAN +: TILE_SCAN])
+    .scan_out        (tile_scan_out[5*TILE_SCAN +: TILE_SCAN])
   );
 
   correlator_tile u_tile6 (
@@ -338,7 +340,7 @@ module promontory
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[6*TILE_SCAN +: TILE_SCAN]),
-    .scan_out        (scan_out[6*TILE_SCAN +: TILE_SCAN])
+    .scan_out        (tile_scan_out[6*TILE_SCAN +: TILE_SCAN])
   );
 
   correlator_tile u_tile7 (
@@ -356,8 +358,19 @@ module promontory
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[7*TILE_SCAN +: TILE_SCAN]),
-    .scan_out        (scan_out[7*TILE_SCAN +: TILE_SCAN])
+    .scan_out        (tile_scan_out[7*TILE_SCAN +: TILE_SCAN])
   );
+
+  // Tile chain ends take one register by their tile, so the route down to
+  // the south-edge ports has a cycle of its own at 888 ps. While the chains
+  // shift, it is one more bit of each tile chain.
+  logic [CHAINS*TILE_SCAN-1:0] scan_out_stage;
+
+  always_ff @(posedge clk) begin
+    scan_out_stage <= tile_scan_out;
+  end
+
+  assign scan_out[CHAINS*TILE_SCAN-1:0] = scan_out_stage;
 
   // The top's own chains are stitched after placement
   assign scan_out[SCAN_CHAINS-1:CHAINS*TILE_SCAN] = '0;

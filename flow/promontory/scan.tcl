@@ -182,11 +182,28 @@ proc scan_stitch {chains limit in_port out_port order_file} {
   if {$counted != $chains} {
     error "scan: scan_domains holds $counted chains, scan_chains $chains"
   }
+  # The registers at the tile chains' ends belong to those chains: each
+  # shifts in what it captures, its tile's scan-out.
+  set stages 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_out_stage* [$inst getName]]} continue
+    [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+    incr stages
+  }
+  if {$stages != $::scan_chain_offset} {
+    error "scan: $stages tile chain end registers for $::scan_chain_offset tile chains"
+  }
+
   set handle [open $order_file w]
   set first $::scan_chain_offset
-  set stitched 0
+  set stitched $stages
   foreach {clock count} $::scan_domains {
-    set flops [clock_port_flops $clock]
+    set flops {}
+    foreach flop [clock_port_flops $clock] {
+      if {![string match scan_out_stage* [$flop getName]]} {
+        lappend flops $flop
+      }
+    }
     scan_stitch_domain $flops $first $count $limit $in_port $out_port $handle
     utl::info FLW 5 "Stitched [llength $flops] $clock flops into chains $first to [expr {$first + $count - 1}]."
     incr first $count

@@ -206,8 +206,8 @@ module promontory_xcheck_tb;
     if (rst_n !== 1'b1) begin
       release_cycle = cycle;
     end
-    expect_known("scan_out", scan_out, SCAN_CHAINS, rst_n === 1'b1, clk_moment());
     if (compute_checked) begin
+      expect_known("scan_out", scan_out, SCAN_CHAINS, rst_n === 1'b1, clk_moment());
       expect_known("corr_valid", corr_valid, CHAINS, rst_n === 1'b1, clk_moment());
       expect_known("result_valid", result_valid, 1, rst_n === 1'b1, clk_moment());
     end
