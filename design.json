@@ -15,6 +15,7 @@
     "rtl/chain_sram.sv",
     "rtl/log2_linear.sv",
     "rtl/statistics_engine.sv",
+    "rtl/lane_accumulate.sv",
     "rtl/response_store.sv",
     "rtl/sram_arbiter.sv",
     "rtl/chain_unit.sv",

@@ -36,9 +36,6 @@ module response_store
   localparam int STEP_BITS  = $clog2(WRITE_LAST + 1);
   localparam int LANE_BITS  = SRAM_BITS / (2 * LANES);
 
-  localparam logic signed [LANE_BITS:0] LANE_MAX = 2**(LANE_BITS-1) - 1;
-  localparam logic signed [LANE_BITS:0] LANE_MIN = -(2**(LANE_BITS-1));
-
   logic [STEP_BITS-1:0]   step;
   logic [SECTOR_BITS-1:0] sector;
   logic                   first;
@@ -140,29 +137,23 @@ module response_store
     response_word <= readout_word;
   end
 
-  // Scale by 1/4 with half-up rounding, then add with saturation. The sum is
-  // formed as (4 * previous + 2 + h) >>> 2, which equals previous + ((h + 2) >>> 2)
-  // and takes one adder.
+  // Scale by 1/4 with half-up rounding, then add with saturation
   for (genvar lane = 0; lane < 2 * LANES; lane++) begin : g_lane
     localparam int TAP       = lane / 2;
     localparam int COMPONENT = lane % 2;
 
-    logic signed [TAP_BITS-1:0]  tap_value;
     logic signed [LANE_BITS-1:0] previous;
-    logic signed [LANE_BITS+2:0] scaled_sum;
-    logic signed [LANE_BITS:0]   total;
-    logic signed [LANE_BITS-1:0] sum;
 
-    assign tap_value  = response_word[TAP*2*TAP_BITS + COMPONENT*TAP_BITS +: TAP_BITS];
-    assign previous   = first ? '0 : stored_word[TAP*2*LANE_BITS + COMPONENT*LANE_BITS +: LANE_BITS];
-    assign scaled_sum = $signed({previous, 2'b10}) + (LANE_BITS+3)'(tap_value);
-    assign total      = (LANE_BITS+1)'(scaled_sum >>> 2);
+    assign previous = first ? '0 : stored_word[TAP*2*LANE_BITS + COMPONENT*LANE_BITS +: LANE_BITS];
 
-    assign sum = (total > LANE_MAX) ? LANE_MAX[LANE_BITS-1:0]
-               : (total < LANE_MIN) ? LANE_MIN[LANE_BITS-1:0]
-               : total[LANE_BITS-1:0];
-
-    assign write_data[TAP*2*LANE_BITS + COMPONENT*LANE_BITS +: LANE_BITS] = sum;
+    lane_accumulate #(
+      .TAP_BITS  (TAP_BITS),
+      .LANE_BITS (LANE_BITS)
+    ) u_accumulate (
+      .tap_value (response_word[TAP*2*TAP_BITS + COMPONENT*TAP_BITS +: TAP_BITS]),
+      .previous  (previous),
+      .sum       (write_data[TAP*2*LANE_BITS + COMPONENT*LANE_BITS +: LANE_BITS])
+    );
   end
 
 endmodule
