@@ -12,9 +12,7 @@ source $::env(FLOW_DIR)/$flow_block/clock.tcl
 repair_clock_inverters
 clock_tree_synthesis {*}$cts_args
 # A block's own work on the built tree, where its clock settings give one
-if {[llength [info procs after_clock_tree]]} {
-  after_clock_tree
-}
+block_hook after_clock_tree
 detailed_placement
 step_done clock_tree
 
@@ -22,6 +20,7 @@ step_done clock_tree
 # read again now that the tree exists.
 set ::clock_tree_built 1
 read_constraints func
+block_hook after_constraints
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold

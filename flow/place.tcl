@@ -7,9 +7,12 @@ open_stage floorplan
 allow_vts $place_vts
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Pins follow a first placement of the cells
+# Pins follow a first placement of the cells, on their edges or in the
+# block's own regions
 global_placement -skip_io -density $place_density
-constrain_pin_edges $pin_edges
+if {![block_hook constrain_block_pins]} {
+  constrain_pin_edges $pin_edges
+}
 place_pins \
   -hor_layers [dict get $pin_layers horizontal] \
   -ver_layers [dict get $pin_layers vertical]

@@ -12,6 +12,7 @@ if {$::env(FLOW_ROUTE) eq "global"} {
   set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
   file mkdir $flow_out/groute
 
+  block_hook before_global_route
   global_route -verbose -congestion_report_file $flow_out/groute/congestion.rpt
   step_done global_route
 

@@ -24,6 +24,16 @@ proc step_done {name} {
   utl::info FLW 3 [format "Step %-24s done at %5d s" $name [expr {[clock seconds] - $::flow_start}]]
 }
 
+# A block's own step at a named point of the flow, where its setup or one
+# of its files defines a procedure of that name; 1 if it ran.
+proc block_hook {name} {
+  if {![llength [info procs ::$name]]} {
+    return 0
+  }
+  ::$name
+  return 1
+}
+
 proc stage_database {stage} {
   return $::flow_out/$stage/$::design_top.odb
 }
@@ -48,6 +58,7 @@ proc open_stage {stage {mode func}} {
   }
   read_db [stage_database $stage]
   read_constraints $mode
+  block_hook after_constraints
   read_kit_rc ""
   set_dont_use $::dont_use_cells
 }

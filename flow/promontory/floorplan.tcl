@@ -153,7 +153,12 @@ tapcell -distance 25 -row_min_width [expr {$pair_gap + 0.1}] \
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
-source $::env(FLOW_DIR)/$flow_block/pins.tcl
+# The database keeps the regions only until they are cleared, and the
+# placement stage sets them again before it places the pins anew.
+constrain_block_pins
+place_pins -hor_layers [dict get $pin_layers horizontal] \
+  -ver_layers [dict get $pin_layers vertical]
+clear_io_pin_constraints
 
 # ---------------------------------------------------------------------------
 # Power grid
