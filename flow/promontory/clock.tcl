@@ -6,29 +6,73 @@
 # M4 to M7, so it is estimated as M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
-# Strong RVT buffers from the root down, like the flops. The trunk leaves
-# the north pin over the middle of the strip and runs down the column
-# channel, which every row's corridor meets.
+# Strong RVT buffers from the root down, like the flops. The clock gates
+# count as macros to the tree builder, which by default clusters them four
+# at a time over up to 334 um, so their clusters are held to 40 um.
 set cts_args {
+  -macro_clustering_max_diameter 40
+  -macro_clustering_size 4
   -sink_clustering_enable
   -repair_clock_nets
   -root_buf BUFx12_ASAP7_75t_R
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 }
 
+# SRAM clocks lead the registers by this much, in ps. The SRAM needs 50 ps
+# of hold on every input at every corner; its inputs come straight from
+# registers and have most of the period to spare.
+set sram_clock_lead 60
+
 # ---------------------------------------------------------------------------
-# SRAM clock pins
+# Macro clock pins
 # ---------------------------------------------------------------------------
-# The tree builder gives macros a tree of their own, which clocks an SRAM
-# well before the flops that feed it. The SRAM clock pins therefore leave
-# the clock net while the tree is built, and then join the leaf net of the
-# nearest flop whose clock passes no gate.
-set sram_clock_pins {}
+# The tree builder puts every load of a net that is not a register on one
+# macro tree and balances all of them against the slowest. With the tiles
+# on it, run P5 clocked the registers 1.2 ns after the root, and a tree
+# that gave the tiles' branches their own builder padded both sides with 38
+# delay buffers (1.3 ns). The tiles and SRAMs therefore leave the clock net
+# while the tree is built for the gates and registers, and each then takes
+# the tree where its arrival meets its target: the registers' mean less the
+# tile's own latency, or less the SRAM's lead.
+set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set master [[$inst getMaster] getName]
+  if {$master ne $tile_master && $master ne $sram_master} continue
   set iterm [$inst findITerm clk]
-  lappend sram_clock_pins $iterm
+  lappend macro_clock_pins $iterm
   $iterm disconnect
+}
+
+proc tile_clock_latency {corner} {
+  set handle [open [lindex [dict get $::macro_liberty $corner] 0]]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type\s*:\s*"?max_clock_tree_path"?\s*;[^\}]*?values\s*\(\s*"\s*([0-9.eE+-]+)} $text -> latency]} {
+    error "clock: no max_clock_tree_path in the tile's $corner view"
+  }
+  return $latency
+}
+
+# Arrival at a pin at the first corner, or nothing while it is unclocked
+proc pin_arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {[string is double -strict $time]} {
+    return $time
+  }
+  return ""
+}
+
+proc register_clock_mean {} {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq $::tile_master || $master eq $::sram_master} continue
+    set time [pin_arrival $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 # True when the net's drivers up to the clock port are buffers and inverters
@@ -51,34 +95,147 @@ proc ungated_clock_net {net} {
   return 1
 }
 
-proc after_clock_tree {} {
-  set leaves {}
-  set flops {}
+# Buffers of the ungated tree, each as {x y net arrival}
+proc tree_taps {} {
+  set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} continue
-    if {![dict exists $leaves [$net getName]]} {
-      dict set leaves [$net getName] [ungated_clock_net $net]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated_clock_net $net]} continue
+    set arrival [pin_arrival [get_pins [$inst getName]/Y]]
+    if {$arrival eq ""} continue
+    lappend taps [list {*}[$inst getLocation] $net $arrival]
+  }
+  if {![llength $taps]} {
+    error "clock: the tree has no ungated buffer with an arrival"
+  }
+  return $taps
+}
+
+# Three buffers bring a macro's clock pin onto the tree: one beside the
+# tap, which keeps the long wire off the tree's own net, one halfway, and
+# one beside the pin, clear of the macro on the pin's side. Returns the
+# first two.
+proc macro_clock_buffers {iterm index} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+
+  set buffers {}
+  set net [odb::dbNet_create $block clknet_macro_${index}_pin]
+  $net setSigType CLOCK
+  $iterm connect $net
+  foreach part {pin half tap} next {half tap {}} {
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_${index}_$part]
+    [$buffer findITerm Y] connect $net
+    $buffer setPlacementStatus PLACED
+    if {$next ne ""} {
+      set net [odb::dbNet_create $block clknet_macro_${index}_$next]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $net
     }
-    if {[dict get $leaves [$net getName]]} {
-      lappend flops [list {*}[$inst getLocation] $net]
+    lappend buffers $buffer
+  }
+  set near [lindex $buffers 0]
+  if {$y >= [$box yMax] - $units} {
+    $near setLocation [expr {$x - 2 * $units}] [expr {[$box yMax] + $units}]
+  } else {
+    $near setLocation [expr {[$box xMin] - 3 * $units}] $y
+  }
+  return [lrange $buffers 1 2]
+}
+
+# The tap whose estimated arrival at the pin is nearest the target, as
+# {estimate net x y distance}. The estimate is the tap's own arrival, the
+# overhead of the buffers and wire measured on an earlier tap of the same
+# macro at the reference distance, and 0.25 ps per um of further wire.
+proc nearest_tap {taps x y target overhead reference} {
+  set units [[ord::get_db_block] getDefUnits]
+  set best {}
+  foreach tap $taps {
+    lassign $tap tap_x tap_y net arrival
+    set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $units}]
+    if {$distance > 250.0} continue
+    set estimate [expr {$arrival + $overhead + 0.25 * ($distance - $reference)}]
+    if {![llength $best] || abs($estimate - $target) < abs([lindex $best 0] - $target)} {
+      set best [list $estimate $net $tap_x $tap_y $distance $arrival]
     }
   }
-  foreach iterm $::sram_clock_pins {
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance -1
-    foreach flop $flops {
-      lassign $flop flop_x flop_y net
-      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+  return $best
+}
+
+proc connect_tap {buffers tap x y} {
+  lassign $buffers half far
+  lassign $tap estimate net tap_x tap_y
+  set input [$far findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $far setLocation $tap_x $tap_y
+  $half setLocation [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}]
+}
+
+# Every macro is hung at once and measured, then hung again with the
+# overhead of its own buffers and wire known. After three rounds each keeps
+# the tap that came nearest its target.
+proc after_clock_tree {} {
+  estimate_parasitics -placement
+  set mean [register_clock_mean]
+  set latency [tile_clock_latency ss]
+  set taps [tree_taps]
+  utl::info FLW 41 [format "Registers at %.1f ps on average, tile latency %.1f ps, %d taps" \
+    $mean $latency [llength $taps]]
+
+  set macros {}
+  set index 0
+  foreach iterm $::macro_clock_pins {
+    if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} {
+      set target [expr {$mean - $latency}]
+    } else {
+      set target [expr {$mean - $::sram_clock_lead}]
     }
-    $iterm connect $best
-    utl::info FLW 30 [format "%s clock on %s, %.1f um from its flop" \
-      [[$iterm getInst] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    lassign [$iterm getAvgXY] found x y
+    set buffers [macro_clock_buffers $iterm $index]
+    set tap [nearest_tap $taps $x $y $target 75.0 0.0]
+    if {![llength $tap]} {
+      error "clock: no ungated tree net within 250 um of [[$iterm getInst] getName]"
+    }
+    connect_tap $buffers $tap $x $y
+    lappend macros [list $iterm $buffers $target $x $y $tap {} 1e9]
+    incr index
+  }
+
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set next {}
+    foreach macro $macros {
+      lassign $macro iterm buffers target x y tap best best_error
+      set arrival [pin_arrival [get_pins [[$iterm getInst] getName]/clk]]
+      set error [expr {abs($arrival - $target)}]
+      if {$error < $best_error} {
+        set best $tap
+        set best_error $error
+      }
+      if {$round < 3} {
+        set overhead [expr {$arrival - [lindex $tap 5]}]
+        set tap [nearest_tap $taps $x $y $target $overhead [lindex $tap 4]]
+      } else {
+        set tap $best
+      }
+      connect_tap $buffers $tap $x $y
+      lappend next [list $iterm $buffers $target $x $y $tap $best $best_error]
+    }
+    set macros $next
+  }
+
+  estimate_parasitics -placement
+  foreach macro $macros {
+    set iterm [lindex $macro 0]
+    set name [[$iterm getInst] getName]
+    utl::info FLW 42 [format "%s clock at %.1f ps, target %.1f ps" $name \
+      [pin_arrival [get_pins $name/clk]] [lindex $macro 2]]
   }
 }
