@@ -1,40 +1,76 @@
 .. ===========================================================================
-.. top_clock_tree.rst : top-level clock tree, run P5
+.. top_clock_tree.rst : top-level clock tree, runs P5 and P9 to P11
 .. ===========================================================================
 
-=================================
-Top-level clock tree, run P5
-=================================
+==================================
+Top-level clock tree, P5 to P11
+==================================
 
-P5 built the top's tree on P4's placement (``make promontory-cts
-THREADS=6``, with the tile's views held). The SRAM clock pins were taken
-off the clock net while the tree was built and then put on the nearest
-ungated register leaf::
+The top's clock reaches 10,900 registers, 128 clock gates, the eight tiles
+and the eight SRAMs. Nearly nine in ten registers sit behind a clock gate.
+Each tile's view carries its own insertion delay as a clock-tree path
+(max 266.8 ps rising at SS on the routed tile), and every SRAM input needs
+50 ps of hold.
 
-  [INFO CTS-0011]  Clock net "clk" for macros has 133 sinks.
-  [INFO FLW-0030] g_chain\[0\].u_chain_unit.u_sram.u_ram clock on clknet_leaf_144_clk_regs, 29.8 um from its flop
+P5 built the tree with the builder's defaults on P4's placement. The
+builder put the eight tiles and the 125 clock gates on one macro tree,
+since a clock gate is not a register, and balanced every register against
+its slowest branch. Registers were clocked about 1.2 ns after the root,
+setup repair stopped at -113.4 ps, and hold repair stopped after 17,076
+buffers (``RSZ-0060``).
 
-The tree builder put the eight tiles and the 125 clock gates on one macro
-tree, since a clock gate is not a register, and balanced the registers
-against it. Registers were clocked about 1.2 ns after the root, and the
-tiles' pins about 0.6 ns after it, with the tiles' own 306 ps inside::
+P9 to P11 were trial trees on trial placements (``runs/runs.rst``), made
+with the tile's views of its clock-tree database, without timing repair.
+P9 gave the tiles' branches a builder of their own, behind a buffer that
+took every other load. The builder then padded both sides with delay
+buffers, 22 on the tiles' branch and 16 on the registers', and the last
+net to two tiles had a 467 ps slew::
 
-  1214.28 source latency g_corridor[1].g_sample_stage.first_register$_SDFF_PN0_/CLK ^
-  -621.52 target latency u_tile1/clk ^
-   596.39 setup skew
+  [INFO CTS-0036]  inserted 303 delay buffers
+   30.40  883.69 ^ delaybuf_302_clk/Y (BUFx12_ASAP7_75t_R)
+  154.70 1130.84 ^ u_tile1/clk (correlator_tile)
 
-Setup repair went from -331.5 ps to -113.4 ps in 18 minutes, with 2,445
-endpoints still failing. Hold repair at FF then started at -194.5 ps on
-4,098 endpoints, mostly SRAM write-data pins, and stopped::
+P10 built one tree for gates and registers with ``-no_insertion_delay
+-balance_levels``. Its registers spread from 590 to 877 ps (5% to 95%),
+and tiles hung by an estimate alone came 90 to 300 ps late.
 
-  final |  17 | 3633 | 185 | 62 | 500 | +0.0% | -113.419 | -73730.3 | -137569.9 | 2445 | u_engine_control.u_result_stream.u_data_gate.u_icg/ENA
-  [INFO RSZ-0032] Inserted 17076 hold buffers.
-  [ERROR RSZ-0060] Max buffer count reached.
+The cause of the long trees showed in P11's log: the builder clusters the
+clock gates, which it treats as macros, four at a time over up to 334 um,
+so each leaf of the macro tree drove gates far apart::
 
-With 1.2 ns of insertion, 5% OCV alone takes about 60 ps from each side of
-every path, and the SRAMs' clock pins hang on leaves far down that tree
-while their data comes from registers clocked on other branches. The next
-tree must keep the clock gates off the macro tree (their outputs are leaf
-nets of the register tree) and reach the tiles on a short trunk, so that
-the register insertion comes near the tile pins' arrival plus the tiles'
-306 ps. No database was written, and no later stage of the top has run.
+  [INFO CTS-0029]  Macro  sinks will be clustered in groups of up to 4 and with maximum cluster diameter of 333.9 um.
+
+The flow now holds those clusters to 40 um, builds the tree for the gates
+and registers only, and then hangs each tile and SRAM on an ungated net
+of that tree (``flow/promontory/clock.tcl``). Three buffers carry each
+macro's clock from the net (the tap) to its pin. A tile's target is the
+registers' mean arrival less the tile's own latency, and an SRAM's is
+60 ps ahead of the mean, for its hold. Every macro is hung on the tap
+whose estimate meets its target, measured, and moved twice with the
+overhead of its own buffers and wire known. On P8's placement (P11)::
+
+  [INFO FLW-0041] Registers at 870.6 ps on average, tile latency 266.8 ps, 366 taps
+  [INFO FLW-0042] u_tile1 clock at 605.3 ps, target 603.8 ps
+  [INFO FLW-0042] g_chain\[1\].u_chain_unit.u_sram.u_ram clock at 839.3 ps, target 810.6 ps
+
+Every tile came within +2 to +25 ps of its target and every SRAM within
+-14 to +30 ps. The registers still spread from 803 to 963 ps (5% to 95%),
+and the clock gates are clocked about 400 ps ahead of their registers,
+which leaves a gate's enable about 500 ps of the period.
+
+The trials are compared in the next table (SS, placement parasitics,
+before timing repair).
+
+====  =====================================  ===========  ===============  ============  ============
+Run   Tree                                   Delay bufs   Registers (ps)   Tiles (ps)    WNS (ps)
+====  =====================================  ===========  ===============  ============  ============
+P5    defaults, tiles on the macro tree      -            about 1,200      about 620     -331.5
+P9    tiles behind their own builder         303          1,265 to 1,404   1,129-1,302   -376.3
+P10   one tree, levels balanced              0            590 to 877       480-690       -535.4
+P11   gates clustered to 40 um, macros hung  91           803 to 963       +2 to +25     -368.2
+====  =====================================  ===========  ===============  ============  ============
+
+Registers are given from 5% to 95% of their arrivals (P5: mean), and the
+tiles as their pins' arrivals, or for P11 against their targets. P9 to
+P11's worst paths were the accumulate adds, which the RTL of commit
+d154a5b maps as a kept module.

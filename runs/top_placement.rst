@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. top_placement.rst : top-level placement runs P1 to P4
+.. top_placement.rst : top-level placement runs P1 to P8 and P12
 .. ===========================================================================
 
-==================================
-Top-level placement, runs P1 to P4
-==================================
+=============================================
+Top-level placement, runs P1 to P8 and P12
+=============================================
 
 Each run placed the top with the tile's views and eight SRAMs as macros
 (``make promontory-place THREADS=6``, with the tile's views held). The
@@ -38,10 +38,11 @@ code and no count is needed (unplaced: -73 ps to +249 ps). The top's
 compute flops also outgrew ten chains, and the top went to twelve
 (``runs/scan_chains.rst``).
 
-P4 placed that RTL. Its worst endpoints all start at tile outputs. The
-tile's Liberty gives its outputs 306 ps of internal clock latency at SS,
-which an ideal top clock does not offset, so these paths are judged only
-after the tree. Register to register, the worst slack is -43.0 ps::
+P4 placed that RTL. Its worst endpoints all start at tile outputs, which
+this record first put down to the tiles' internal clock latency. That was
+wrong: with ideal clocks OpenSTA places a tile's internal registers at the
+ideal edge through the view's clock-tree path, so these paths are real.
+Register to register, the worst slack is -43.0 ps::
 
   scan_out[71] (output)                 505.80  667.38 -161.58 (VIOLATED)
   u_engine_control.g_field[1].u_field_control.repetition[5]$_SDFFE_PP0P_/D   819.27  977.70 -158.43 (VIOLATED)
@@ -66,9 +67,56 @@ run time (s)                      937           1,044         1,146         1,14
 A trial clock tree on P2's placement (``make promontory-cts``, stopped in
 repair) built the tiles and the 126 clock gates into one macro tree, which
 reached the tile pins at 660 to 690 ps. With the tiles' own 284 ps the
-register tree was delayed by fourteen delay buffers to about 1,000 ps, so
-5% OCV acts on about 1 ns of clock path. The tree is not yet settled, and
-no later stage of the top has run.
+register tree was delayed by fourteen delay buffers to about 1,000 ps
+(``runs/top_clock_tree.rst``).
+
+P6 to P8 were trial placements, made with the tile's views of its
+clock-tree database before the tile was routed (``BUILD`` in a scratch
+folder). P6 modelled the tiles' latency on the ideal clock (registers at
+the tile's 284 ps, tile pins at 0) and so counted it twice, which showed
+how OpenSTA treats the views: the tile scan inputs fell to -202.5 ps.
+Without that model (P7) the worst paths were the tile's
+``response_done`` across the die into the field rules (-198.3 ps), the
+tile chains' outputs to the south-edge ports (-181.0 ps) and the
+accumulate adds, whose 128 input flops per chain the placer strung along
+the 300 um route from the tile to the strip (-190.6 ps)::
+
+  u_tile1/response_done (correlator_tile)    226.49  226.49 ^
+  place23943/Y (BUFx5_ASAP7_75t_R)           199.65  426.14 ^
+  ...                                                        -198.33   slack (VIOLATED)
+
+Three RTL changes followed, each with the bench bit-exact: a register at
+the tile for every chain's marks (commit 420bf6e), a register at the tile
+for the readout word with the select one step earlier (806dd51), and a top
+register at the end of each tile chain (763e40a). P8 placed them at
+-186.8 ps, now all in the accumulate adds, which ABC had mapped as a ripple
+of AO21 and OAI21 through 19 levels from the ``first`` flop. ABC maps the
+flat top against one target that the reset's fanout never lets bind, so
+the add became the kept module ``lane_accumulate`` with a 300 ps target
+(d154a5b). The synthesized netlist alone went from -116.3 to -37.1 ps at
+SS without wires.
+
+P12 placed that RTL with the routed tile's views, as the flow's own top
+run. Its worst paths are the statistics engines' cross products::
+
+  g_chain[5].u_chain_unit.u_statistics_engine.cross_i[14]$_DFF_P_/D   820.46  920.41  -99.94 (VIOLATED)
+
+The trial and final runs since P4 are given in the next table.
+
+================================  ============  ============  ============  ============
+Figure                            P6            P7            P8            P12
+================================  ============  ============  ============  ============
+setup WNS, SS (ps)                -202.5        -190.6        -186.8        -99.9
+setup TNS, SS (ps)                -132,455      -123,258      -184,430      -9,793
+hold, FF, ideal clocks (ps)       -320.0        -36.9         -37.6         -20.3
+cells                             70,654        70,629        73,858        75,551
+flops                             10,875        10,875        11,995        12,123
+run time (s)                      687           884           1,152         904
+================================  ============  ============  ============  ============
+
+P12's own chains hold 11,944 ``clk`` flops in twelve chains of 995 or 996
+and 91 ``hclk`` flops in one, against the limit of 1,000. The 72 registers
+at the tile chains' ends belong to the tile chains.
 
 The early sign-off run on P1's database passed lock, placement, constrained
 (19 of 19), exceptions (3 of 3) and sdc (23 of 23). The channel check gave
