@@ -32,10 +32,25 @@ P2    promontory          placement      -486.9      -671,410      -37.0       -
 P3    promontory          placement      -160.8      -138,446      -37.7       -         -      70,244  -          top_placement
 P4    promontory          placement      -161.6      -133,877      -20.4       -         -      70,610  -          top_placement
 P5    promontory          clock tree     -113.4      -73,730       -194.5      -         -      -       -          top_clock_tree
+T9    correlator_tile     sign-off       +27.0       0             +3.6        0         0      40,217  57.42      tile_signoff
+P6    promontory          placement      -202.5      -132,455      -320.0      -         -      70,654  -          top_placement
+P7    promontory          placement      -190.6      -123,258      -36.9       -         -      70,629  -          top_placement
+P8    promontory          placement      -186.8      -184,430      -37.6       -         -      73,858  -          top_placement
+P9    promontory          clock tree     -376.3      -361,032      -219.0      -         -      -       -          top_clock_tree
+P10   promontory          clock tree     -535.4      -389,916      -235.8      -         -      -       -          top_clock_tree
+P11   promontory          clock tree     -368.2      -400,241      -173.3      -         -      -       -          top_clock_tree
+P12   promontory          placement      -99.9       -9,793        -20.3       -         -      75,551  -          top_placement
 ====  ==================  =============  ==========  ============  ==========  ========  =====  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
-after the tree, so the negative figures of P1 to P4 are not misses. P5
+after the tree, so the negative figures of P1 to P4, P6 to P8 and P12 are
+not misses. P6 to P11 were trials in a scratch build folder with the
+tile's views of its clock-tree database. P9 to P11 stopped before timing
+repair, and their figures are those of the built tree.
+T9 rebuilt the tile from commit e9c9fc6, whose shared flow scripts gained
+the block hooks, and gave the same database figures as T6 and T8 and
+SIGNOFF PASS in a whole run (not recorded, so ``runs/signoff.csv`` still
+holds T8). P5
 stopped in hold repair (``RSZ-0060``), and its figures are those of the log
 before that repair. T7's and
 T8's hold figures are sign-off's own, at FF in ``func``. T8 is the
