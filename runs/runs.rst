@@ -40,6 +40,9 @@ P9    promontory          clock tree     -376.3      -361,032      -219.0      -
 P10   promontory          clock tree     -535.4      -389,916      -235.8      -         -      -       -          top_clock_tree
 P11   promontory          clock tree     -368.2      -400,241      -173.3      -         -      -       -          top_clock_tree
 P12   promontory          placement      -99.9       -9,793        -20.3       -         -      75,551  -          top_placement
+P13   promontory          clock tree     -122.9      -10,009       -7.7        -         -      85,517  -          top_route
+P14   promontory          global route   -           -             -           123,699   -      -       -          top_route
+P16   promontory          placement      -84.6       -8,882        -19.9       -         -      -       -          top_route
 ====  ==================  =============  ==========  ============  ==========  ========  =====  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -47,7 +50,10 @@ after the tree, so the negative figures of P1 to P4, P6 to P8 and P12 are
 not misses. P6 to P11 were trials in a scratch build folder with the
 tile's views of its clock-tree database. P9 to P11 stopped before timing
 repair, and their figures are those of the built tree.
-T9 rebuilt the tile from commit e9c9fc6, whose shared flow scripts gained
+P13 and P14 are the flow's own top stages (``make promontory-cts``,
+``make promontory-groute``, 8 threads). P14 gives the first pass's
+overflow and stopped in repair when the session closed, with no database.
+P16 was a trial with 8.64 um row channels. T9 rebuilt the tile from commit e9c9fc6, whose shared flow scripts gained
 the block hooks, and gave the same database figures as T6 and T8 and
 SIGNOFF PASS in a whole run (not recorded, so ``runs/signoff.csv`` still
 holds T8). P5

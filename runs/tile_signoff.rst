@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. tile_signoff.rst : tile sign-off runs T7 and T8
+.. tile_signoff.rst : tile sign-off runs T7 to T9
 .. ===========================================================================
 
-==============================
-Tile sign-off, runs T7 and T8
-==============================
+============================
+Tile sign-off, runs T7 to T9
+============================
 
 T7 ran every check of ``signoff run signoff/correlator_tile.toml -j 6`` on
 the routed tile of T6 and failed two::
@@ -42,3 +42,17 @@ bench latency, coverage, mutants         11 cycles, 100% and 100%, 29 of 30
 
 The hold slack at FF is thin. Flat timing of the routed hierarchy, which
 can read a few picoseconds worse than the tile alone, has not been run.
+
+T9 rebuilt the tile from commit e9c9fc6 on a new machine (``make
+correlator_tile THREADS=8``, 1 h 36 min to its views and GDS) after the
+shared flow scripts gained the block hooks. Its database figures equal
+T6's (setup +27.0 ps at SS, hold +5.9 ps at FF in the flow, 40,217 cells,
+57.42%), and a whole run of ``signoff run signoff/correlator_tile.toml -j
+4``, without ``--record``, gave the same verdict and figures as T8::
+
+  PASS  drc          3 of 3 items passed, 1102 s
+  SIGNOFF PASS correlator_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  figures: ... power_mw=25.722 period_ns=0.888 setup_slack_ns=0.027016 hold_slack_ns=0.003637 ...
+
+The top's views of T9 give the tile's clock a latency of 266.8 ps rising at
+SS (the clock-tree path of its Liberty), the figure the top's tree aims at.

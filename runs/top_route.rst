@@ -1,0 +1,94 @@
+.. ===========================================================================
+.. top_route.rst : top-level clock tree and routing, runs P13 to P16
+.. ===========================================================================
+
+============================================
+Top-level clock tree and routing, P13 to P16
+============================================
+
+P13 is the top's clock tree on P12's placement (``make promontory-cts
+THREADS=8``, ``runs/top_clock_tree.rst``). The tiles and SRAMs were hung
+on the tree at their targets, with tile 1, the east tile of row 0 and the
+farthest from any tap, 95 ps late::
+
+  [INFO FLW-0041] Registers at 822.3 ps on average, tile latency 266.8 ps, 381 taps
+  [INFO FLW-0042] u_tile1 clock at 650.4 ps, target 555.4 ps
+
+Setup repair took the slow corner from -228.9 to -122.9 ps, and hold repair
+inserted 6,527 buffers. The worst path is still the accumulate add of
+chain 0, here behind a 65 fF wire from a response-word flop to the adder,
+whose input slew of 891 ps no repair had seen::
+
+  1     64.97   36.70   57.23 1009.12 v place20967/Y (BUFx12_ASAP7_75t_L)
+  2      2.14  128.29  353.66 1362.78 ^ _90611_/Y (INVx5_ASAP7_75t_L)
+
+P13 also showed 2 ns of slew behind ``test_mode``. The flow holds that
+port constant, so ``buffer_ports`` and repair had left its net alone. The
+top's routing stage now makes its paths false instead, before global
+routing, so that repair buffers it.
+
+P14 is the first global route of the top. Every net that crosses a tile
+row from one edge to the other must turn in a row channel, since the
+tiles block M1 to M6 and M7 runs only north to south. The samples of an
+east tile cross its west neighbour, and the correlation of a west tile
+crosses its east neighbour. The first pass left 289,658 of overflow, and
+its rounds had not converged after 16 of 50, so the top's global routes
+now end after five rounds with the overflow left. The tree's spacing
+rules are dropped first, because the router otherwise drops them one net
+at a time and starts its rounds again::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              822601        299086           36.36%             6 /  0 / 6785
+  M3             1089221        505937           46.45%             0 /  6 / 92638
+  M5              905225        211944           23.41%             0 /  6 / 20549
+  M7              696028         35291            5.07%             0 /  3 / 1922
+  Total          5041754       1505418           29.86%            13 / 16 / 123699
+
+The horizontal overflow lies along the west and east edges beside rows 1
+to 3, where pins whose tile lies across the row reach the row channel
+through the 4 um strip between the die edge and the tiles. The vertical
+overflow lies over rows 2 and 3, where the readout words and marks of the
+rows below climb to the strip.
+
+Over the tiles the router sees no vertical capacity at all. Every vertical
+overflow in the first pass's report lies on an edge of capacity 0 over
+tile rows 1 to 3, up to about 600 a 25 um square, while M7, the one layer
+the tiles leave free, carries 0.8% of the demand. Why the router does not
+give that demand to M7 (its tracks, the M7 straps every 5.4 um, or the
+layer assignment) was not found in this session.
+
+P14 then repaired the design on its global routes. The repair ran single
+threaded for more than half an hour and had not finished when the session
+closed, so no routed database of the top exists, and the detailed route,
+final stage, views, GDS and the whole sign-off run of the top were not
+made.
+
+P16 tried wider row channels on a trial build (8.64 um instead of 4.32,
+the limit being 10 um) to see whether the row channels cause the overflow.
+It placed at -84.6 ps (TNS -8,882 ps) against P12's -99.9 ps, and the
+first pass of global routing on the placed database (no tree, no rounds)
+gave nearly the same overflow, so the row channels are not the cause::
+
+  P12 placed:  M2 64,823  M3 163,792  M5 22,852  total 285,004
+  P16 placed:  M2 49,483  M3 167,051  M5 16,340  total 264,409
+
+The project's own clock and scan checks were run on P13's database
+(``make checks-clock-tree CHECK_STAGE=cts CHECK_PARASITICS=estimate``,
+``make checks-scan-shift CHECK_STAGE=cts``), with parasitics estimated
+from placement. Their figures at SS are given in the next table.
+
+==================================  ===============  ===============
+Figure                              SS (ps)          FF (ps)
+==================================  ===============  ===============
+top registers on clk, insertion     672.0 to 1,057   380.8 to 648.9
+top registers on clk, skew          287.9            216.2
+tile clock pins, insertion          476.0 to 755.9   264.1 to 474.5
+SRAM clock pins, insertion          700.4 to 929.5   421.4 to 593.2
+skew across the levels              397.8            298.3
+tile registers alone, skew          41.8             35.1
+==================================  ===============  ===============
+
+The clock check states no bound on skew and passes on figures alone. The
+top's tree is far from the tile's 41.8 ps: the gated branches and the
+delay buffers of the balancing spread its registers over 385 ps of
+arrival, OCV included.
