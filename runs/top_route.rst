@@ -72,6 +72,14 @@ gave nearly the same overflow, so the row channels are not the cause::
   P12 placed:  M2 64,823  M3 163,792  M5 22,852  total 285,004
   P16 placed:  M2 49,483  M3 167,051  M5 16,340  total 264,409
 
+The other global router of the tool (``global_route -use_cugr``) on P12's
+placed database finished in 42 s with overflow too, its bottleneck near the south
+west corner::
+
+  Nets with overflow: 9968.
+  Total wire overflow:   63182
+  Bottleneck:            (3, 9, 1)
+
 The project's own clock and scan checks were run on P13's database
 (``make checks-clock-tree CHECK_STAGE=cts CHECK_PARASITICS=estimate``,
 ``make checks-scan-shift CHECK_STAGE=cts``), with parasitics estimated
