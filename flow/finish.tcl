@@ -18,7 +18,7 @@ global_connect
 write_db $final/$design_top.odb.partial
 write_def $final/$design_top.def
 write_verilog -remove_cells [physical_masters] $final/$design_top.v
-write_abstract_lef -bloat_occupied_layers $final/$design_top.lef
+write_abstract_lef {*}$abstract_args $final/$design_top.lef
 
 # Extracted parasitics
 define_process_corner -ext_model_index 0 X

@@ -42,7 +42,7 @@ if {$stage eq "final"} {
   read_kit_rc M5
   estimate_parasitics -placement
   file mkdir $flow_out/final
-  write_abstract_lef -bloat_occupied_layers $flow_out/final/$design_top.lef
+  write_abstract_lef {*}$abstract_args $flow_out/final/$design_top.lef
 }
 read_sdc $sdc
 

@@ -89,6 +89,10 @@ set route_iterations    64
 # ---------------------------------------------------------------------------
 # Fill of every flavour, so that each gap matches its neighbours' implant
 set fill_cells          {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+# The abstract blocks only the tile's own shapes. With every used layer
+# blocked whole, the top had only M7 over the tiles, and its first global
+# route left 285,004 of overflow; with the shapes alone it left 24,623.
+set abstract_args       {}
 set image_groups {
   {u_input/* u_level1/* u_level2/* u_level3/* u_level4/*}
   u_level5/* u_level6/* u_level7/* u_round/* u_response/* u_control/*

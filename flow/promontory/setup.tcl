@@ -201,6 +201,8 @@ proc before_global_route {} {
 # ---------------------------------------------------------------------------
 # Finish
 # ---------------------------------------------------------------------------
+# Nothing is placed over the top, so its abstract may block each layer whole
+set abstract_args     {-bloat_occupied_layers}
 set fill_cells {
   FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
   DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
