@@ -43,6 +43,7 @@ P12   promontory          placement      -99.9       -9,793        -20.3       -
 P13   promontory          clock tree     -122.9      -10,009       -7.7        -         -      85,517  -          top_route
 P14   promontory          global route   -           -             -           123,699   -      -       -          top_route
 P16   promontory          placement      -84.6       -8,882        -19.9       -         -      -       -          top_route
+P17   promontory          placement      -99.9       -9,793        -20.3       24,623    -      75,551  -          top_route
 ====  ==================  =============  ==========  ============  ==========  ========  =====  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -51,9 +52,12 @@ not misses. P6 to P11 were trials in a scratch build folder with the
 tile's views of its clock-tree database. P9 to P11 stopped before timing
 repair, and their figures are those of the built tree.
 P13 and P14 are the flow's own top stages (``make promontory-cts``,
-``make promontory-groute``, 8 threads). P14 gives the first pass's
-overflow and stopped in repair when the session closed, with no database.
-P16 was a trial with 8.64 um row channels. T9 rebuilt the tile from commit e9c9fc6, whose shared flow scripts gained
+``make promontory-groute``, 8 threads). P14 gives the overflow after
+five rounds and was stopped in repair once its cause was found, with no
+database.
+P16 was a trial with 8.64 um row channels, P17 one with the tile's
+abstract of its shapes alone; their overflow is the first pass of global
+routing on the placed database, without rounds. T9 rebuilt the tile from commit e9c9fc6, whose shared flow scripts gained
 the block hooks, and gave the same database figures as T6 and T8 and
 SIGNOFF PASS in a whole run (not recorded, so ``runs/signoff.csv`` still
 holds T8). P5

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. top_route.rst : top-level clock tree and routing, runs P13 to P16
+.. top_route.rst : top-level clock tree and routing, runs P13 to P17
 .. ===========================================================================
 
 ============================================
-Top-level clock tree and routing, P13 to P16
+Top-level clock tree and routing, P13 to P17
 ============================================
 
 P13 is the top's clock tree on P12's placement (``make promontory-cts
@@ -50,18 +50,30 @@ through the 4 um strip between the die edge and the tiles. The vertical
 overflow lies over rows 2 and 3, where the readout words and marks of the
 rows below climb to the strip.
 
-Over the tiles the router sees no vertical capacity at all. Every vertical
-overflow in the first pass's report lies on an edge of capacity 0 over
-tile rows 1 to 3, up to about 600 a 25 um square, while M7, the one layer
-the tiles leave free, carries 0.8% of the demand. Why the router does not
-give that demand to M7 (its tracks, the M7 straps every 5.4 um, or the
-layer assignment) was not found in this session.
+Over the tiles the router saw no vertical capacity below M7. Every
+vertical overflow in the first pass's report lies on an edge of capacity 0
+over tile rows 1 to 3, up to about 600 a 25 um square, and the guides over
+the tiles ran on M3 (1,198 segments) far more than on M7 (12), which
+carried 0.8% of the demand.
 
-P14 then repaired the design on its global routes. The repair ran single
-threaded for more than half an hour and had not finished when the session
-closed, so no routed database of the top exists, and the detailed route,
-final stage, views, GDS and the whole sign-off run of the top were not
-made.
+P14 then repaired the design on its global routes. Its repair ran single
+threaded for more than an hour (802 buffers, then hold repair from
+-74.4 ps on 2,205 endpoints) and was stopped when the cause below was
+found, so no routed database of the top exists.
+
+The cause is the tile's abstract. It was written with
+``-bloat_occupied_layers``, which blocks every layer the tile uses over
+its whole outline, M1 to M6, although the tile covers only 18% of M5 and
+15% of M6 with its own shapes. P17 placed the top with an abstract of the
+tile's shapes alone (``write_abstract_lef`` without that option, trial
+build) and the first pass of global routing, without rounds, fell from
+285,004 to 24,623 of overflow, with M5 to M7 open over the tiles::
+
+  P12 placed:  M2 64,823  M3 163,792  M5 22,852  M7 1,508   total 285,004
+  P17 placed:  M2 528     M3 1        M5 4,830   M7 18,096  total 24,623
+
+The tile's abstract is now written that way (commit fd8f0de), and the
+top's stages are rebuilt from the floorplan on it.
 
 P16 tried wider row channels on a trial build (8.64 um instead of 4.32,
 the limit being 10 um) to see whether the row channels cause the overflow.
