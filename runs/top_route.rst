@@ -72,8 +72,11 @@ build) and the first pass of global routing, without rounds, fell from
   P12 placed:  M2 64,823  M3 163,792  M5 22,852  M7 1,508   total 285,004
   P17 placed:  M2 528     M3 1        M5 4,830   M7 18,096  total 24,623
 
-The tile's abstract is now written that way (commit fd8f0de), and the
-top's stages are rebuilt from the floorplan on it.
+The tile's abstract is now written that way (commit fd8f0de). The top was
+rebuilt on it from the floorplan through the clock tree (``make
+promontory-groute THREADS=8``), and its placement and tree gave exactly
+P12's and P13's figures, since neither reads the tile's obstructions. Its
+global route had just started when the session closed.
 
 P16 tried wider row channels on a trial build (8.64 um instead of 4.32,
 the limit being 10 um) to see whether the row channels cause the overflow.
