@@ -147,12 +147,18 @@ G4     A compute reset, an ``hresetn`` pulse and a second compute      not teste
        reset within about two ``hclk`` cycles of each other.
 G5     The rule for the window calls for W = 48 (31,899 cells in a     open (specification 9)
        trial synthesis against 34,417 at W = 64), and W is 64.
-G6     The top exceeds its cell limit, 59,411 against 54,000.          open (``signoff/pending``)
+G6     The top exceeds its cell limit, 64,006 against 54,000.          open (``signoff/pending``)
 G7     The tile's hold slack at FF is +3.6 ps at sign-off, and flat    flat timing of the routed hierarchy not run
        timing of a hierarchy has read 4 to 6 ps worse than a block
        alone.
-G8     The top's placement stage places its pins again by edge only,   open (floorplan 3.4)
-       so the per-row pin regions of the floorplan are lost.
-G9     The top's clock tree reached about 1.2 ns of insertion,         open (``runs/top_clock_tree.rst``)
-       because the tiles and the clock gates form one macro tree.
+G8     The top's placement stage placed its pins again by edge only,   fixed: the placement stage sets the top's
+       so the per-row pin regions of the floorplan were lost.          regions again (commit e9c9fc6)
+G9     The top's clock tree reached about 1.2 ns of insertion,         tiles and SRAMs now hung at their targets;
+       because the tiles and the clock gates form one macro tree.      registers still 672 to 1,057 ps (P13)
+G10    Mutants survived in the mutant runs of commits 0185135 (CI)     open: no better test yet
+       and 7af90d3: the lower saturation bound of
+       ``lane_accumulate`` with bit 8 inverted (no test drives a
+       lane to within 256 of negative saturation), an inverted
+       clock on one row gate of the tile's circular delay, and that
+       delay's look-ahead gate enable stuck at 1 (control).
 =====  ==============================================================  ==============================================
