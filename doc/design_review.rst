@@ -155,10 +155,63 @@ G8     The top's placement stage placed its pins again by edge only,   fixed: th
        so the per-row pin regions of the floorplan were lost.          regions again (commit e9c9fc6)
 G9     The top's clock tree reached about 1.2 ns of insertion,         tiles and SRAMs now hung at their targets;
        because the tiles and the clock gates form one macro tree.      registers still 672 to 1,057 ps (P13)
-G10    Mutants survived in the mutant runs of commits 0185135 (CI)     open: no better test yet
-       and 7af90d3: the lower saturation bound of
-       ``lane_accumulate`` with bit 8 inverted (no test drives a
-       lane to within 256 of negative saturation), an inverted
-       clock on one row gate of the tile's circular delay, and that
-       delay's look-ahead gate enable stuck at 1 (control).
+G10    Mutants survived in the mutant runs of commits 0185135 (CI)     the saturation bound is now caught by the
+       and 7af90d3, and again on commit c7adde1: the lower saturation  review case ``near_saturation``, and the
+       bound of ``lane_accumulate`` with bit 8 inverted, an inverted   other three change no specified output
+       clock on one row gate of the tile's circular delay, a row gate  (section 4)
+       enable of that delay that ignores the valid (control), and a
+       tile write enable that ignores the valid (top only).
+G11    From an all-ones start the result sink of the top bench took    fixed: the sink records nothing before the
+       two all-ones beats as records before the first compute reset    first ``rst_n`` release, and +test=ahb reads
+       had acted, so every top run failed. +test=ahb also expected     those two words before the field and expects
+       words 34 and 51 of each chain, in sectors 2 and 3, which a      the same values during the scan. Every top run
+       field of two sectors never writes, to read 0 while the chain    passes from all ones
+       is scanned.                                                     (``+verilator+rand+reset+1``), all zeros, the
+                                                                       default start and random starts with seeds 1
+                                                                       to 3
 =====  ==============================================================  ==============================================
+
+4. Surviving mutants
+====================
+
+The mutant check meets its bounds at both levels, and every survivor gets a
+better test where the ports can show it. The RTL is not changed to remove a
+survivor. The survivors of the runs on commit c7adde1 are listed in the next
+table with the test that now catches each, or the reason why none can.
+
++----------------------------------------+------------------------------------------+------------------------------+
+| Mutant                                 | Effect at the ports                      | Caught by                    |
++========================================+==========================================+==============================+
+| ``lane_accumulate`` line 30, bit 8 of  | A sum that ends between -32767 and       | +test=review, case           |
+| ``LANE_MIN`` inverted in the compare   | -32513 is clamped to -32768, which       | ``near_saturation``: the     |
+| (top, chain 6, lane 2).                | changes the SRAM word and E and P in the | records of chains 0 to 7     |
+|                                        | record.                                  | differ.                      |
++----------------------------------------+------------------------------------------+------------------------------+
+| ``clock_gate`` in the tile's circular  | None in function. The row is written at  | none. It shows only with     |
+| delay, ``CLK`` of row 5 of level 6     | the falling edge with the data of the    | ``scan_en`` at 1, and a run  |
+| inverted (tile).                       | same cycle, and a row is never read in   | with it could not pass on    |
+|                                        | the cycle in which it is written.        | the scanned netlists.        |
++----------------------------------------+------------------------------------------+------------------------------+
+| ``circular_delay`` line 42, the        | Row 15 is also written in idle cycles    | none. The lag is             |
+| ``load`` term of the row 15 gate       | while the pointer rests on it, and the   | unspecified (specification   |
+| enable of level 7 stuck at 1 (tile,    | next valid group overwrites it before it | 2.4).                        |
+| control).                              | is read. Only a compute reset in such an |                              |
+|                                        | idle cycle changes one later lag, whose  |                              |
+|                                        | window reaches back before the reset.    |                              |
++----------------------------------------+------------------------------------------+------------------------------+
+| ``response_control`` line 76, the      | Response words change in idle cycles     | tile bench +test=gaps        |
+| valid, first and started terms of      | before a write group and at a restart,   | +seed=2 and +test=case       |
+| ``write`` stuck at 1 (top, tile 1).    | never in the 32 cycles after             | +case=tile_workload +gaps=30 |
+|                                        | ``response_done`` in which the top reads | +seed=3 (hold check). No top |
+|                                        | them (G2).                               | output changes.              |
++----------------------------------------+------------------------------------------+------------------------------+
+
+The two circular-delay mutants can be seen only inside the tile, in the row
+clocks, and the sign-off bench rules do not let a testbench reach inside
+``dut``. The mutant runs also simulate the tile flattened, where no bound
+assertion on ``circular_delay`` would find its module.
+
+With ``near_saturation`` in the review run, the top's mutant run catches 29
+of 30 mutants and 20 of 20 control mutants (28 of 30 before), and the tile's
+catches 29 of 30 and 19 of 20, unchanged. The top's bench runs take 27.7 s
+of simulation together, against 23.3 s before.

@@ -525,6 +525,55 @@ def case_saturate():
 
 
 @top_case
+def case_near_saturation():
+    rng = np.random.default_rng(131)
+    repeats = 32
+    step = 8
+    first_delay = 28
+    totals = (-255, -257, 255, 257)
+
+    # Tap 28 + p carries path p. Its I and Q gains sum over the repetitions
+    # to totals[k] and totals[k + 1] (k = p // 4), so every word lane ends
+    # within 256 of each bound in one tap and is clamped there in another.
+    streams = {}
+    for chain in range(CHAINS):
+        subfields = []
+        for repetition in range(repeats):
+            channel = []
+            for path in range(len(totals) * LANES):
+                parts = []
+                for offset in (0, 1):
+                    total = totals[(path // LANES + offset) % len(totals)]
+                    gain = int(np.sign(total)) * step
+                    if repetition == repeats - 1:
+                        gain = total - (repeats - 1) * gain
+                    parts.append(gain)
+                delay = first_delay + path
+                channel.append((delay, complex(*parts) * 1j ** delay))
+            subfields.append(("trn", channel))
+        stream = Stream()
+        stream.send(*received_field(subfields, 1.0, rng))
+        streams[chain] = stream
+    case = (streams, 1, repeats, 0xFF, 1_000_000)
+
+    def check(result, valid, first):
+        require(len(result.rankings) == 1 and len(result.rankings[0]) == 8, "every chain ranked")
+        for chain, tile in enumerate(result.tiles):
+            for stored, key in ((result.sram.tap_i[chain, :model.TAPS], "h_i"),
+                                (result.sram.tap_q[chain, :model.TAPS], "h_q")):
+                unclamped = sum(model.scale(item[key]) for item in tile.responses)
+                for lane in range(LANES):
+                    taps = np.arange(lane, model.TAPS, LANES)
+                    near_low = (stored[taps] > model.SUM_MIN) & (stored[taps] < model.SUM_MIN + 256)
+                    near_high = (stored[taps] < model.SUM_MAX) & (stored[taps] > model.SUM_MAX - 256)
+                    clamped_low = (stored[taps] == model.SUM_MIN) & (unclamped[taps] < model.SUM_MIN)
+                    clamped_high = (stored[taps] == model.SUM_MAX) & (unclamped[taps] > model.SUM_MAX)
+                    require(near_low.any() and near_high.any() and clamped_low.any() and clamped_high.any(),
+                            f"chain {chain} {key} lane {lane} ends near each bound and clamped at each bound")
+    return case, check
+
+
+@top_case
 def case_case4_skew():
     rng = np.random.default_rng(141)
     streams = {chain: Stream() for chain in range(CHAINS)}

@@ -50,7 +50,7 @@ module promontory_tb;
   real   hperiod_ns = 2.5;
   string test_name  = "workload";
   string case_name  = "";
-  string case_list  = "r1_gains,r1_noise,r2_stop,r2_next,r5_late_restart,r6_s1_r32,r8_zero,r9_few,saturate,case4_skew,missing,valid_gaps";
+  string case_list  = "r1_gains,r1_noise,r2_stop,r2_next,r5_late_restart,r6_s1_r32,r8_zero,r9_few,saturate,near_saturation,case4_skew,missing,valid_gaps";
   string domain     = "compute";
   int    seed       = 1;
   int    max_cycles = 400000;
@@ -151,6 +151,7 @@ module promontory_tb;
 
   result_sink sink (
     .clk          (clk),
+    .rst_n        (rst_n),
     .cycle        (cycle),
     .checking     (sink_check),
     .result_data  (result_data),
@@ -1875,19 +1876,26 @@ module promontory_tb;
     bus_sequence(address, expected, '1, 20, "SRAM sectors 2 and 3 after a field of two sectors");
     bus_sync();
 
-    // A read of each chain's SRAM while that chain is scanned waits and returns the stored sum
+    // A read of each chain's SRAM while that chain is scanned waits and returns the stored value.
+    // Words 34 and 51 lie in sectors 2 and 3, which a field of two sectors never writes, and SRAM
+    // contents are undefined after power-up, so these words are read before the field and must
+    // read the same during its scan.
     for (int c = 0; c < CHAINS; c++) begin
       configure(8'hFF, 2, 1, 32'd2_000_000);
       prepare_fields(8'hFF, 8'hFF, 2, 1, 32'd2_000_000);
-      bus_sync();
-      play_rows();
-      wait_cycles(30);
       address.delete();
       expected.delete();
       for (int k = 0; k < 4; k++) begin
         address.push_back(sram_address(c, 17 * k, k));
-        expected.push_back(field_sums[c][68 * k + k]);
+        expected.push_back('0);
       end
+      bus_sequence(address, expected, '0, 0, $sformatf("SRAM of chain %0d before its field", c));
+      bus_sync();
+      for (int k = 0; k < 4; k++)
+        expected[k] = (17 * k < 2 * WORDS) ? field_sums[c][68 * k + k] : master.sequence_read[k];
+
+      play_rows();
+      wait_cycles(30);
       bus_sequence(address, expected, '1, 0, $sformatf("SRAM of chain %0d while it is scanned", c));
       expect_beats(expected_beats, ranking_timeout(2), $sformatf("field with reads of chain %0d while scanned", c), 2);
       bus_sync();

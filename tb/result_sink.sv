@@ -4,6 +4,7 @@
 
 module result_sink (
   input  logic        clk,
+  input  logic        rst_n,
   input  int          cycle,
   input  logic        checking,
   input  logic [63:0] result_data,
@@ -18,6 +19,8 @@ module result_sink (
   int          stream_starts [$];
   int          longest_stall = 0;
 
+  bit          reset_seen  = 1'b0;
+  bit          armed       = 1'b0;
   bit          stream_open = 1'b0;
   int          stall       = 0;
 
@@ -40,24 +43,34 @@ module result_sink (
     else fail($sformatf("beat %h withdrawn or changed to %h before it was taken", $past(result_data),
                         result_valid ? result_data : 64'h0));
 
+  // Nothing is recorded until the first reset has been released, because the
+  // stream is undefined before it. rst_n is sampled here, not checking, which
+  // the bench sets on the same edge.
   always @(posedge clk) begin
-    if (!checking) begin
-      stall = 0;
-    end else if (result_valid && !stream_open) begin
-      stream_open = 1'b1;
-      stream_starts.push_back(cycle);
-    end
+    if (!rst_n)
+      reset_seen = 1'b1;
+    else if (reset_seen)
+      armed = 1'b1;
 
-    if (result_valid && result_ready) begin
-      beats.push_back(result_data);
-      beat_cycles.push_back(cycle);
-      if (result_data[62] && result_data[63])
-        stream_open = 1'b0;
-    end
+    if (armed) begin
+      if (!checking) begin
+        stall = 0;
+      end else if (result_valid && !stream_open) begin
+        stream_open = 1'b1;
+        stream_starts.push_back(cycle);
+      end
 
-    stall = (result_valid && !result_ready) ? stall + 1 : 0;
-    if (stall > longest_stall)
-      longest_stall = stall;
+      if (result_valid && result_ready) begin
+        beats.push_back(result_data);
+        beat_cycles.push_back(cycle);
+        if (result_data[62] && result_data[63])
+          stream_open = 1'b0;
+      end
+
+      stall = (result_valid && !result_ready) ? stall + 1 : 0;
+      if (stall > longest_stall)
+        longest_stall = stall;
+    end
   end
 
   // Ready changes on the falling edge
