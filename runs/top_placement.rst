@@ -90,11 +90,13 @@ the tile for every chain's marks (commit 420bf6e), a register at the tile
 for the readout word with the select one step earlier (806dd51), and a top
 register at the end of each tile chain (763e40a). P8 placed them at
 -186.8 ps, now all in the accumulate adds, which ABC had mapped as a ripple
-of AO21 and OAI21 through 19 levels from the ``first`` flop. ABC maps the
-flat top against one target that the reset's fanout never lets bind, so
-the add became the kept module ``lane_accumulate`` with a 300 ps target
-(d154a5b). The synthesized netlist alone went from -116.3 to -37.1 ps at
-SS without wires.
+of AO21 and OAI21 through 19 levels from the ``first`` flop. The add
+became the kept module ``lane_accumulate`` (d154a5b), and the synthesized
+netlist alone went from -116.3 to -37.1 ps at SS without wires. That
+commit also gave the top a 300 ps target for ABC, believed to map the
+kept module fast. It has no effect: the area script that the flow runs
+takes no delay target, and targets of 100, 300 and 1,000 ps gave the same
+netlist. The gain came from the module being kept.
 
 P12 placed that RTL with the routed tile's views, as the flow's own top
 run. Its worst paths are the statistics engines' cross products::
