@@ -44,6 +44,9 @@ P13   promontory          clock tree     -122.9      -10,009       -7.7        -
 P14   promontory          global route   -           -             -           123,699   -      -       -          top_route
 P16   promontory          placement      -84.6       -8,882        -19.9       -         -      -       -          top_route
 P17   promontory          placement      -99.9       -9,793        -20.3       24,623    -      75,551  -          top_route
+P18   promontory          global route   -           -             -107.0      7,462     -      -       -          top_route
+P19   promontory          global route   -           -             -           165       -      -       -          top_route
+P20   promontory          global route   -           -             -           655       -      -       -          top_route
 ====  ==================  =============  ==========  ============  ==========  ========  =====  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -57,7 +60,12 @@ five rounds and was stopped in repair once its cause was found, with no
 database.
 P16 was a trial with 8.64 um row channels, P17 one with the tile's
 abstract of its shapes alone; their overflow is the first pass of global
-routing on the placed database, without rounds. T9 rebuilt the tile from commit e9c9fc6, whose shared flow scripts gained
+routing on the placed database, without rounds. P18 is ``make
+promontory-groute`` on the rebuilt clock-tree database (8 threads), with
+five rounds, stopped in hold repair after 40 minutes; its hold figure is
+the repair's start. P19 and P20 were global routes of 30 rounds on the
+same database in a scratch session (2 threads), with M5 to M7 derated by
+0.10 (P19) and by 0.25 like the lower layers (P20). T9 rebuilt the tile from commit e9c9fc6, whose shared flow scripts gained
 the block hooks, and gave the same database figures as T6 and T8 and
 SIGNOFF PASS in a whole run (not recorded, so ``runs/signoff.csv`` still
 holds T8). P5

@@ -78,6 +78,42 @@ promontory-groute THREADS=8``), and its placement and tree gave exactly
 P12's and P13's figures, since neither reads the tile's obstructions. Its
 global route had just started when the session closed.
 
+P18 is the flow's own global route of that rebuild (``make
+promontory-groute THREADS=8``), with five rounds. Its overflow fell to
+7,462, of which 7,081 is vertical, nearly all on edges of capacity 0 over
+tile rows 2 and 3 (y 150 to 275 um), and most of it in the east column::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M4             1265437        240003           18.97%             5 /  1 / 213
+  M5             1878712        276707           14.73%             0 /  6 / 2310
+  M6             1732250        263399           15.21%             3 /  0 / 162
+  M7             1903586         73563            3.86%             0 /  4 / 4772
+  Total          8996542       1528235           16.99%             9 / 12 / 7462
+
+Its hold repair then started from 2,187 endpoints down to -107.0 ps and
+had not ended after 40 minutes, when the run was stopped. The stage had
+left ``test_mode`` free from the start of global routing, so that its net
+would be buffered, and so the repairs saw the reset bypasses too. A
+scratch session with the same routes read -858.6 ps of setup from
+``hresetn`` through a bypass, a path that ``func`` holds constant. The
+stage now buffers that net with the port free before global routing and
+sets the case again for the repairs that follow.
+
+P19 and P20 were global routes of 30 rounds on the same clock-tree
+database in a scratch session, to see whether more rounds or a lighter
+derating of the upper layers clear the overflow. Both helped, and the two
+together left 165, so the top's stage now routes with 30 rounds and M5 to
+M7 derated by 0.10. These layers carry little besides the traffic over
+the tiles (M7 3% used).
+
+======  ======  =================  ==============  ========
+Run     Rounds  M5 to M7 derating  Overflow        Time
+======  ======  =================  ==============  ========
+P18     5       0.25               7,462           5 min
+P20     30      0.25               655             97 min
+P19     30      0.10               165             65 min
+======  ======  =================  ==============  ========
+
 P16 tried wider row channels on a trial build (8.64 um instead of 4.32,
 the limit being 10 um) to see whether the row channels cause the overflow.
 It placed at -84.6 ps (TNS -8,882 ps) against P12's -99.9 ps, and the

@@ -158,27 +158,40 @@ set hold_margin       5
 set route_vts         {R L}
 set route_setup_repair 0
 set layer_adjustment  0.25
-# The detailed router's rounds are capped so that the congested first pass
-# ends in hand, with what is left reported as DRC.
-set route_iterations  4
+# The detailed router's rounds are capped so that a congested route ends in
+# hand, with what is left reported as DRC.
+set route_iterations  12
+set route_rounds      30
+set upper_adjustment  {M5 0.10 M6 0.10 M7 0.10}
 
 # test_mode stays constant in the flow's timing, so that the reset bypasses
 # it opens are not repaired for func, and the resizer then leaves its net
-# alone: its port reached 1.1 ns of slew and the gates behind it 2 ns.
-# Before global routing its paths become false instead, so that repair
-# buffers the net.
+# alone: its port reached 1.1 ns of slew and the gates behind it 2 ns. The
+# net is buffered with the port free before global routing, and the case is
+# set again for the repairs that follow. With the port left free through
+# hold repair, that repair began at 2,187 misses down to -107.0 ps and had
+# not ended after 40 minutes (P18).
 #
-# Every net that crosses a tile row from one edge to the other must turn in
-# a 4.32 um row channel, since the tiles block M1 to M6 and M7 runs only
-# north-south. The global router's first pass left 289,658 of overflow,
-# most of it on M2 and M3, and its repair never converged. The top's
-# global routes therefore end after five rounds with their overflow, which
-# the detailed router must resolve (runs/top_route.rst). With overflow left
-# the router drops one clock net's spacing rule at a time and starts its
-# rounds again, so the tree's rules are dropped beforehand.
+# With the tile's shapes as its abstract, the first pass leaves about
+# 24,600 of overflow and five rounds 7,462, most of it on M5 and M7 over
+# tile rows 2 and 3 of the east column. Thirty rounds with M5 to M7 derated
+# by 0.10 in place of 0.25 left 165 (P19), since those layers carry little
+# but the traffic over the tiles (runs/top_route.rst). The global routes
+# end after their rounds with what is left, which the detailed router must
+# resolve. With overflow left the router drops one
+# clock net's spacing rule at a time and starts its rounds again, so the
+# tree's rules are dropped beforehand.
 proc before_global_route {} {
+  dict for {layer adjustment} $::upper_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
   unset_case_analysis [get_ports test_mode]
-  set_false_path -from [get_ports test_mode]
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  set_case_analysis 0 [get_ports test_mode]
+
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
@@ -192,7 +205,7 @@ proc before_global_route {} {
       } elseif {"-end_incremental" in $args} {
         ::flow_global_route {*}$args -allow_congestion
       } else {
-        ::flow_global_route {*}$args -allow_congestion -congestion_iterations 5
+        ::flow_global_route {*}$args -allow_congestion -congestion_iterations $::route_rounds
       }
     }
   }
