@@ -114,6 +114,18 @@ P20     30      0.25               655             97 min
 P19     30      0.10               165             65 min
 ======  ======  =================  ==============  ========
 
+P21 is the flow's own global route with these settings (``make
+promontory-groute THREADS=8``, commit 162b514). Its repair of
+``test_mode`` before global routing inserted 79 buffers in 66 nets, and
+its 30 rounds took 81 minutes and left 210::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M4             1265437        285188           22.54%             1 /  0 / 11
+  M5             2162309        317190           14.67%             0 /  2 / 93
+  M6             2203237        316759           14.38%             1 /  0 / 36
+  M7             2468720         67276            2.73%             0 /  2 / 67
+  Total         10316260       1774349           17.20%             3 /  4 / 210
+
 P16 tried wider row channels on a trial build (8.64 um instead of 4.32,
 the limit being 10 um) to see whether the row channels cause the overflow.
 It placed at -84.6 ps (TNS -8,882 ps) against P12's -99.9 ps, and the

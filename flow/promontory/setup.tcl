@@ -180,7 +180,10 @@ set upper_adjustment  {M5 0.10 M6 0.10 M7 0.10}
 # end after their rounds with what is left, which the detailed router must
 # resolve. With overflow left the router drops one
 # clock net's spacing rule at a time and starts its rounds again, so the
-# tree's rules are dropped beforehand.
+# tree's rules are dropped beforehand. The rounds are then set to none,
+# because the repairs reroute each net they change with those rounds while
+# any overflow is left: P21's repair_design had not ended its first pass
+# after 32 minutes.
 proc before_global_route {} {
   dict for {layer adjustment} $::upper_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -206,6 +209,7 @@ proc before_global_route {} {
         ::flow_global_route {*}$args -allow_congestion
       } else {
         ::flow_global_route {*}$args -allow_congestion -congestion_iterations $::route_rounds
+        grt::set_congestion_iterations 0
       }
     }
   }
