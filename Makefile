@@ -87,14 +87,16 @@ $$($(1)_OUT)/views/inputs.sha: $$($(1)_OUT)/final/$(1).odb FORCE
 $$($(1)_OUT)/views/$(1)_%.lib: $$($(1)_OUT)/views/inputs.sha
 	$$($(1)_ENV) FLOW_CORNER=$$* $(OPENROAD) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -20 $$(@D)/views_$$*.log; exit 1; }
 
-# GDS with the kit's cells as instances
+# GDS with the kit's cells as instances, and the block's macros from their
+# own layouts, or left empty where they have none
 $(1)-gds: $$($(1)_OUT)/final/$(1).gds
 $$($(1)_OUT)/final/gds.sha: $$($(1)_OUT)/final/$(1).odb FORCE
-	$$(call stamp,$$@,$$($(1)_OUT)/final/$(1).def flow/gds.py,/dev/null,,)
+	$$(call stamp,$$@,$$($(1)_OUT)/final/$(1).def flow/gds.py $$($(1)_MACRO_GDS),/dev/null,,$$($(1)_BLACKBOXES))
 $$($(1)_OUT)/final/$(1).gds: $$($(1)_OUT)/final/gds.sha
 	klayout -zz -rd tech=$$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$$(KIT)/lef/asap7_tech_1x_201209.lef $$(foreach vt,R L SL,$$(KIT)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef)" \
-	  -rd gds="$$(foreach vt,R L SL,$$(KIT)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds)" \
+	  -rd gds="$$(foreach vt,R L SL,$$(KIT)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds) $$($(1)_MACRO_GDS)" \
+	  -rd blackboxes="$$($(1)_BLACKBOXES)" \
 	  -rd design=$$($(1)_OUT)/final/$(1).def -rd top=$(1) -rd out=$$@ \
 	  -r flow/gds.py > $$(@D)/gds.log 2>&1 || { tail $$(@D)/gds.log; rm -f $$@; exit 1; }
 

@@ -2,9 +2,13 @@
 # gds.py : stream a routed DEF out with the kit's cell layouts
 # ===========================================================================
 # klayout -zz -rd tech=LYT -rd lefs="..." -rd gds="..." -rd design=DEF
-#         -rd top=NAME -rd out=GDS -r flow/gds.py
+#         -rd top=NAME -rd out=GDS [-rd blackboxes="..."] -r flow/gds.py
 # The DEF's cells are read as LEF abstracts, emptied and filled from the
-# kit's GDS, so every standard cell stays an instance in the output.
+# kit's GDS, so every standard cell stays an instance in the output. A
+# macro is read as an empty cell (with a warning) and filled from its own
+# GDS, or stays empty where blackboxes names it. The
+# output carries no time stamps, so that a stream of the same DEF is the
+# same file.
 
 import sys
 
@@ -32,15 +36,21 @@ output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(top).copy_tree(top_cell)
 
+empty_allowed = set(globals().get("blackboxes", "").split())
+
 errors = 0
 for cell in output.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name in empty_allowed:
+        print(f"[INFO] cell {cell.name} left empty as a black box")
+    elif cell.is_empty():
         print(f"[ERROR] cell {cell.name} has no layout")
         errors += 1
     elif cell.name != top and cell.parent_cells() == 0:
         print(f"[ERROR] orphan cell {cell.name}")
         errors += 1
 
-output.write(out)
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(out, save_options)
 print(f"[INFO] wrote {out} with {output.cells()} cells")
 sys.exit(1 if errors else 0)

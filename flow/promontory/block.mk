@@ -14,4 +14,9 @@ promontory_FILES += $(TILE_VIEWS) flow/promontory/pins.tcl flow/promontory/scan.
 $(BUILD)/promontory/floorplan/inputs.sha: $(TILE_VIEWS)
 $(BUILD)/correlator_tile/final/correlator_tile.lef: $(BUILD)/correlator_tile/final/correlator_tile.odb
 
+# The SRAMs have no layout in the kit and stay black boxes in the GDS
+promontory_MACRO_GDS  := $(BUILD)/correlator_tile/final/correlator_tile.gds
+promontory_BLACKBOXES := fakeram_256x128
+$(BUILD)/promontory/final/gds.sha: $(BUILD)/correlator_tile/final/correlator_tile.gds
+
 all: promontory
