@@ -14,6 +14,8 @@
     "rtl/synchronizer.sv",
     "rtl/chain_sram.sv",
     "rtl/log2_linear.sv",
+    "rtl/square_products.sv",
+    "rtl/sector_update.sv",
     "rtl/statistics_engine.sv",
     "rtl/lane_accumulate.sv",
     "rtl/response_store.sv",

@@ -119,9 +119,14 @@ even chain. The unit reads the 16 response words and finishes the SRAM
 writes within 40 cycles of the tile's pulse. The unit registers the tile's
 word twice, once in a register fed only by ``response_data`` and placed by
 the tile, and once beside the adders in the SRAM strip, so that the route of
-up to 300 um between the two has a cycle of its own. Steps of a store count
-from 0 in the cycle after ``store``, and word w takes the steps of the next
-table, each register taking its value at the end of the step.
+up to 300 um between the two has a cycle of its own. The second register
+sits inside each lane's adder module (``lane_accumulate``). Bit 0 of a tap
+never reaches the scaled sum, so neither register keeps it. A store of a
+first repetition reads nothing, and the arbiter clears its read word when
+that store starts, so the adders add zero without a mask in front of them.
+Steps of a store count from 0 in the cycle after ``store``, and word w takes
+the steps of the next table, each register taking its value at the end of
+the step.
 
 =====  ==========================================================
 Step   Word w
@@ -142,10 +147,15 @@ that word overwritten.
 follows it after a fixed number of cycles. A read request waits while an
 accumulation or a scan holds the SRAM.
 
-The statistics engine is pipelined for 888 ps as the next table gives. Each
-tap square is formed from three 8-bit products of the magnitude's halves,
-and the logarithm unit registers its exponent, so every stage holds one
-adder, one 8-bit product or one shift.
+The statistics engine is pipelined for 888 ps as the next table gives. With
+a magnitude m = 256 h + l, each tap square is formed from the squares of h
+and l and from the two 8 by 4 products of h with the halves of l. The
+logarithm unit registers its exponent, so every stage holds one adder, one
+set of small products or one shift. The engine, its products
+(``square_products``) and its energy, peak and arrival update
+(``sector_update``) are kept as modules of their own in synthesis, so that
+ABC maps each against its own longest path and not against the fanout of
+the flat top.
 
 =========  ===========================================================
 Stage      Operation
@@ -153,8 +163,8 @@ Stage      Operation
 1 to 3     word request and SRAM read
 4          lane select of the tap
 5          magnitudes of I and Q
-6          8-bit products h*h, h*l and l*l of each magnitude
-7          square of I and of Q
+6          products h*h, l*l, h*l[7:4] and h*l[3:0] of each magnitude
+7          square of I and of Q, a sum of three terms each
 8          tap power, then energy, peak and first-arrival update
 SNR 1      exponent of P, E - P
 SNR 2      L(P), exponent of E - P

@@ -39,6 +39,7 @@ module chain_unit
 
   logic                    store_read;
   logic                    store_write;
+  logic                    store_clear;
   logic [SRAM_ADDRESS-1:0] store_address;
   logic [SRAM_BITS-1:0]    store_data;
   logic                    scan_read;
@@ -65,6 +66,7 @@ module chain_unit
     .response_data   (response_data),
     .read_request    (store_read),
     .write_request   (store_write),
+    .clear_request   (store_clear),
     .address         (store_address),
     .write_data      (store_data),
     .stored_word     (word)
@@ -96,6 +98,7 @@ module chain_unit
     .scan_en         (scan_en),
     .store_read      (store_read),
     .store_write     (store_write),
+    .store_clear     (store_clear),
     .store_address   (store_address),
     .store_data      (store_data),
     .scan_read       (scan_read),

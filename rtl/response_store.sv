@@ -21,6 +21,7 @@ module response_store
 
   output logic                          read_request,
   output logic                          write_request,
+  output logic                          clear_request,
   output logic [SRAM_ADDRESS-1:0]       address,
   output logic [SRAM_BITS-1:0]          write_data,
   input  logic [SRAM_BITS-1:0]          stored_word
@@ -76,8 +77,11 @@ module response_store
   assign read_word  = WORD_SELECT'((step - STEP_BITS'(READ_FIRST)) >> 1);
   assign write_word = WORD_SELECT'(write_step >> 1);
 
-  // The first repetition writes without reading
+  // The first repetition writes without reading. The arbiter clears its read
+  // word when such a store starts, so the adders add zero to the first
+  // repetition, and no flag with a fanout of 128 stands in front of them.
   assign read_request  = active && !step[0] && (step >= STEP_BITS'(READ_FIRST)) && (step <= STEP_BITS'(READ_LAST)) && !first;
+  assign clear_request = store && store_first;
   assign write_request = active && step[0] && (step >= STEP_BITS'(WRITE_FIRST));
   assign word          = step[0] ? write_word : read_word;
   assign address       = SRAM_ADDRESS'(sector * RESPONSE_WORDS + word);
@@ -122,9 +126,8 @@ module response_store
     readout_word <= response_data;
   end
 
-  // Strip side stage
-  logic                         response_clk;
-  logic [LANES*2*TAP_BITS-1:0]  response_word;
+  // Strip side stage, registered in each lane's adder
+  logic response_clk;
 
   clock_gate u_response_gate (
     .clk         (clk),
@@ -133,25 +136,18 @@ module response_store
     .gated_clk   (response_clk)
   );
 
-  always_ff @(posedge response_clk) begin
-    response_word <= readout_word;
-  end
-
   // Scale by 1/4 with half-up rounding, then add with saturation
   for (genvar lane = 0; lane < 2 * LANES; lane++) begin : g_lane
     localparam int TAP       = lane / 2;
     localparam int COMPONENT = lane % 2;
 
-    logic signed [LANE_BITS-1:0] previous;
-
-    assign previous = first ? '0 : stored_word[TAP*2*LANE_BITS + COMPONENT*LANE_BITS +: LANE_BITS];
-
     lane_accumulate #(
       .TAP_BITS  (TAP_BITS),
       .LANE_BITS (LANE_BITS)
     ) u_accumulate (
-      .tap_value (response_word[TAP*2*TAP_BITS + COMPONENT*TAP_BITS +: TAP_BITS]),
-      .previous  (previous),
+      .clk       (response_clk),
+      .tap_value (readout_word[TAP*2*TAP_BITS + COMPONENT*TAP_BITS + 1 +: TAP_BITS - 1]),
+      .previous  (stored_word[TAP*2*LANE_BITS + COMPONENT*LANE_BITS +: LANE_BITS]),
       .sum       (write_data[TAP*2*LANE_BITS + COMPONENT*LANE_BITS +: LANE_BITS])
     );
   end

@@ -11,6 +11,7 @@ module sram_arbiter
 
   input  logic                    store_read,
   input  logic                    store_write,
+  input  logic                    store_clear,
   input  logic [SRAM_ADDRESS-1:0] store_address,
   input  logic [SRAM_BITS-1:0]    store_data,
 
@@ -127,15 +128,23 @@ module sram_arbiter
   logic word_clk;
   logic host_clk;
 
+  // A store of a first repetition clears the word, which then stays zero
+  // for the whole store because that store reads nothing. No scan read can
+  // arrive then, since a chain is scanned only once it has absorbed its
+  // field.
   clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (word_arriving),
+    .enable      (word_arriving || store_clear),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
 
   always_ff @(posedge word_clk) begin
-    read_word <= sram_read_data;
+    if (store_clear) begin
+      read_word <= '0;
+    end else begin
+      read_word <= sram_read_data;
+    end
   end
 
   clock_gate u_host_gate (

@@ -2,6 +2,10 @@
 // statistics_engine.sv : per-sector power, energy, peak and SNR
 // ===========================================================================
 
+// Kept as its own module so that ABC maps each engine against its own
+// longest path. Flattened into the top, its adders were mapped for area,
+// and the square and energy adds missed the cycle by up to 10 ps placed.
+(* keep_hierarchy *)
 module statistics_engine
   import promontory_pkg::*;
 #(
@@ -134,25 +138,52 @@ module statistics_engine
     magnitude_q <= tap_q[LANE_BITS-1] ? LANE_BITS'(-tap_q) : tap_q;
   end
 
-  // Squares in two cycles: with m = 256 h + l, m^2 = 65536 h^2 + 512 h l + l^2,
-  // and each 8-bit product is registered before the sum. The high and low
-  // squares do not overlap, so each square takes one adder.
-  localparam int HALF_BITS = LANE_BITS / 2;
-
+  // Squares in two cycles: the partial products of each magnitude are
+  // registered, then added
   logic [LANE_BITS-1:0] high_i;
-  logic [LANE_BITS-1:0] cross_i;
   logic [LANE_BITS-1:0] low_i;
+  logic [11:0]          upper_cross_i;
+  logic [11:0]          lower_cross_i;
   logic [LANE_BITS-1:0] high_q;
-  logic [LANE_BITS-1:0] cross_q;
   logic [LANE_BITS-1:0] low_q;
+  logic [11:0]          upper_cross_q;
+  logic [11:0]          lower_cross_q;
+  logic [LANE_BITS-1:0] high_i_next;
+  logic [LANE_BITS-1:0] low_i_next;
+  logic [11:0]          upper_cross_i_next;
+  logic [11:0]          lower_cross_i_next;
+  logic [LANE_BITS-1:0] high_q_next;
+  logic [LANE_BITS-1:0] low_q_next;
+  logic [11:0]          upper_cross_q_next;
+  logic [11:0]          lower_cross_q_next;
 
+  square_products u_products_i (
+    .magnitude   (magnitude_i),
+    .high_square (high_i_next),
+    .low_square  (low_i_next),
+    .upper_cross (upper_cross_i_next),
+    .lower_cross (lower_cross_i_next)
+  );
+
+  square_products u_products_q (
+    .magnitude   (magnitude_q),
+    .high_square (high_q_next),
+    .low_square  (low_q_next),
+    .upper_cross (upper_cross_q_next),
+    .lower_cross (lower_cross_q_next)
+  );
+
+  // Bit 1 of a square is always zero. It is given here as a constant,
+  // because the products' own module hides that from the register.
   always_ff @(posedge datapath_clk) begin
-    high_i  <= magnitude_i[LANE_BITS-1:HALF_BITS] * magnitude_i[LANE_BITS-1:HALF_BITS];
-    cross_i <= magnitude_i[LANE_BITS-1:HALF_BITS] * magnitude_i[HALF_BITS-1:0];
-    low_i   <= magnitude_i[HALF_BITS-1:0] * magnitude_i[HALF_BITS-1:0];
-    high_q  <= magnitude_q[LANE_BITS-1:HALF_BITS] * magnitude_q[LANE_BITS-1:HALF_BITS];
-    cross_q <= magnitude_q[LANE_BITS-1:HALF_BITS] * magnitude_q[HALF_BITS-1:0];
-    low_q   <= magnitude_q[HALF_BITS-1:0] * magnitude_q[HALF_BITS-1:0];
+    high_i        <= {high_i_next[LANE_BITS-1:2], 1'b0, high_i_next[0]};
+    low_i         <= {low_i_next[LANE_BITS-1:2], 1'b0, low_i_next[0]};
+    upper_cross_i <= upper_cross_i_next;
+    lower_cross_i <= lower_cross_i_next;
+    high_q        <= {high_q_next[LANE_BITS-1:2], 1'b0, high_q_next[0]};
+    low_q         <= {low_q_next[LANE_BITS-1:2], 1'b0, low_q_next[0]};
+    upper_cross_q <= upper_cross_q_next;
+    lower_cross_q <= lower_cross_q_next;
   end
 
   logic [31:0] square_i;
@@ -160,8 +191,8 @@ module statistics_engine
   logic [31:0] power;
 
   always_ff @(posedge datapath_clk) begin
-    square_i <= {high_i, low_i} + (32'(cross_i) << (HALF_BITS + 1));
-    square_q <= {high_q, low_q} + (32'(cross_q) << (HALF_BITS + 1));
+    square_i <= {high_i, low_i} + (32'(upper_cross_i) << 13) + (32'(lower_cross_i) << 9);
+    square_q <= {high_q, low_q} + (32'(upper_cross_q) << 13) + (32'(lower_cross_q) << 9);
   end
 
   always_ff @(posedge datapath_clk) begin
@@ -186,29 +217,24 @@ module statistics_engine
 
   assign accumulate = stage_valid[ACCUMULATE_STAGE];
 
-  always_comb begin
-    if (first_tap) begin
-      energy_next    = 38'(power);
-      peak_next      = power;
-      strongest_next = '0;
-      found_next     = (power >= threshold);
-      arrival_next   = '0;
-    end else begin
-      energy_next    = energy + 38'(power);
-      peak_next      = peak;
-      strongest_next = strongest;
-      found_next     = found;
-      arrival_next   = arrival;
-      if (power > peak) begin
-        peak_next      = power;
-        strongest_next = tap_index;
-      end
-      if (!found && (power >= threshold)) begin
-        found_next   = 1'b1;
-        arrival_next = tap_index;
-      end
-    end
-  end
+  sector_update #(
+    .TAP_INDEX (TAP_INDEX)
+  ) u_update (
+    .first_tap      (first_tap),
+    .tap_index      (tap_index),
+    .power          (power),
+    .threshold      (threshold),
+    .energy         (energy),
+    .peak           (peak),
+    .strongest      (strongest),
+    .found          (found),
+    .arrival        (arrival),
+    .energy_next    (energy_next),
+    .peak_next      (peak_next),
+    .strongest_next (strongest_next),
+    .found_next     (found_next),
+    .arrival_next   (arrival_next)
+  );
 
   logic accumulate_clk;
   logic result_clk;

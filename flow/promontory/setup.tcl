@@ -54,15 +54,12 @@ set synth_adder_map   0
 # delay map of the area script kept them, with fewer cells.
 set synth_abc_script  area
 set synth_abc_load    3.898
-# ABC maps each kept module against one delay target. In the flat top the
-# reset's and enables' fanout sets ABC's critical path (5.5 ns in its own
-# gain model), so the target never binds and every adder is mapped for
-# area, the 19-bit accumulate adds as a ripple carry (930 ps placed). Those
-# adds are a kept module of their own, which a 300 ps target maps fast.
-set synth_abc_period  300
-proc sdc_clock_period {sdc} {
-  return $::synth_abc_period
-}
+# The area script holds no {D}, so ABC takes no delay target from the
+# flow and maps each kept module against its own longest path. In the flat
+# top the reset's and enables' fanout sets that path (5.5 ns in ABC's gain
+# model), so every adder there is mapped for area, the 19-bit accumulate
+# adds as a ripple carry (930 ps placed). The adds, the statistics engines
+# and their products and tap update are therefore kept modules of their own.
 set synth_black_boxes {correlator_tile}
 set synth_macro_liberty [list \
   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib]
