@@ -169,6 +169,11 @@ G11    From an all-ones start the result sink of the top bench took    fixed: th
        is scanned.                                                     (``+verilator+rand+reset+1``), all zeros, the
                                                                        default start and random starts with seeds 1
                                                                        to 3
+G12    The arbiter clears its read word when a first-repetition        open: argued from the RTL (a store is made
+       store starts, in place of a mask in front of the adders. This   only while a field is absorbed, and a field's
+       holds only if no scan read lands during such a store.           first store comes at least 144 cycles after
+                                                                       any scan or abort), neither proved nor
+                                                                       asserted
 =====  ==============================================================  ==============================================
 
 4. Surviving mutants

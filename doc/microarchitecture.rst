@@ -153,9 +153,9 @@ and l and from the two 8 by 4 products of h with the halves of l. The
 logarithm unit registers its exponent, so every stage holds one adder, one
 set of small products or one shift. The engine, its products
 (``square_products``) and its energy, peak and arrival update
-(``sector_update``) are kept as modules of their own in synthesis, so that
-ABC maps each against its own longest path and not against the fanout of
-the flat top.
+(``sector_update``) are kept as modules of their own in synthesis, like
+the accumulate, which placed the engine within the period (runs P22 and
+P23).
 
 =========  ===========================================================
 Stage      Operation
