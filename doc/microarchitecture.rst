@@ -154,7 +154,7 @@ logarithm unit registers its exponent, so every stage holds one adder, one
 set of small products or one shift. The engine, its products
 (``square_products``) and its energy, peak and arrival update
 (``sector_update``) are kept as modules of their own in synthesis, like
-the accumulate, which placed the engine within the period (runs P22 and
+the accumulate, and the engine then placed within the period (runs P22 and
 P23).
 
 =========  ===========================================================
