@@ -47,6 +47,10 @@ P17   promontory          placement      -99.9       -9,793        -20.3       2
 P18   promontory          global route   -           -             -107.0      7,462     -      -       -          top_route
 P19   promontory          global route   -           -             -           165       -      -       -          top_route
 P20   promontory          global route   -           -             -           655       -      -       -          top_route
+P21   promontory          global route   -           -             -           210       -      -       -          top_route
+P22   promontory          placement      -53.7       -1,815        -20.0       -         -      76,366  -          top_placement
+P23   promontory          placement      -35.9       -537          -20.6       -         -      77,267  -          top_placement
+P24   promontory          clock tree     -76.8       -77           +2.4        -         -      86,610  -          top_placement
 ====  ==================  =============  ==========  ============  ==========  ========  =====  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -54,24 +58,30 @@ after the tree, so the negative figures of P1 to P4, P6 to P8 and P12 are
 not misses. P6 to P11 were trials in a scratch build folder with the
 tile's views of its clock-tree database. P9 to P11 stopped before timing
 repair, and their figures are those of the built tree.
+P5 stopped in hold repair (``RSZ-0060``), and its figures are those of the
+log before that repair. T7's and T8's hold figures are sign-off's own, at
+FF in ``func``. T8 is the signed-off tile. T9 rebuilt the tile from commit
+e9c9fc6, whose shared flow scripts gained the block hooks, and gave the
+same database figures as T6 and T8 and SIGNOFF PASS in a whole run (not
+recorded, so ``runs/signoff.csv`` still holds T8).
+
 P13 and P14 are the flow's own top stages (``make promontory-cts``,
-``make promontory-groute``, 8 threads). P14 gives the overflow after
-five rounds and was stopped in repair once its cause was found, with no
-database.
-P16 was a trial with 8.64 um row channels, P17 one with the tile's
-abstract of its shapes alone; their overflow is the first pass of global
-routing on the placed database, without rounds. P18 is ``make
-promontory-groute`` on the rebuilt clock-tree database (8 threads), with
-five rounds, stopped in hold repair after 40 minutes; its hold figure is
-the repair's start. P19 and P20 were global routes of 30 rounds on the
-same database in a scratch session (2 threads), with M5 to M7 derated by
-0.10 (P19) and by 0.25 like the lower layers (P20). T9 rebuilt the tile from commit e9c9fc6, whose shared flow scripts gained
-the block hooks, and gave the same database figures as T6 and T8 and
-SIGNOFF PASS in a whole run (not recorded, so ``runs/signoff.csv`` still
-holds T8). P5
-stopped in hold repair (``RSZ-0060``), and its figures are those of the log
-before that repair. T7's and
-T8's hold figures are sign-off's own, at FF in ``func``. T8 is the
-signed-off tile. The layout pictures are
-made by ``make BLOCK-image`` (``flow/image.tcl``) and reduced for this
-folder with ImageMagick (``convert -resize 600x -colors 64``).
+``make promontory-groute``, 8 threads). P14 gives the overflow after five
+rounds and was stopped in repair once its cause was found, with no
+database. P16 was a trial with 8.64 um row channels, P17 one with the
+tile's abstract of its shapes alone; their overflow is the first pass of
+global routing on the placed database, without rounds.
+
+P18 and P21 are ``make promontory-groute`` on the rebuilt clock-tree
+database (8 threads). P18 routed with five rounds and was stopped in hold
+repair after 40 minutes, and its hold figure is the repair's start. P21
+routed with 30 rounds and was stopped in its first repair after 32
+minutes. Neither wrote a database. P19 and P20 were global routes of 30
+rounds on the same database in a scratch session (2 threads), with M5 to
+M7 derated by 0.10 (P19) and by 0.25 like the lower layers (P20). P22 to
+P24 were made in a trial build folder from the RTL of commit 1dc7f85
+(placement 4 threads, tree 4 threads).
+
+The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
+and reduced for this folder with ImageMagick (``convert -resize 600x
+-colors 64``).

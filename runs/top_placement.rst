@@ -125,4 +125,41 @@ The early sign-off run on P1's database passed lock, placement, constrained
 8.856 um at most, and the floorplan check passed once it counted the
 macros.
 
+P22 and P23 placed the RTL of commit 1dc7f85 in a trial build folder
+(branch ``statistics-pipeline``, 4 threads, the routed tile's views). The
+statistics engine is kept as its own module, its squares are formed by
+the kept module ``square_products`` as sums of rows with the cross
+product split in two 8 by 4 parts, and the energy add with the peak and
+first-arrival update is the kept module ``sector_update``. No stage was
+added. P22's worst path was then the accumulate, whose ``first`` flag
+masked the read word at 128 loads (about 230 ps). The arbiter now clears
+its read word when a first-repetition store starts, and the accumulate
+takes tap bits 16 to 1, since bit 0 never reaches the sum. P23's worst
+paths are chain 2's accumulate of lane 7, where an inverter after the read
+word register drives 30 um of wire::
+
+  g_chain[2].u_chain_unit.u_sram_arbiter.sram_write_data[117]$_DFF_P_/D  818.70  854.59  -35.89 (VIOLATED)
+
+The figures are given in the next table. The bench stayed bit-exact with
+the same figures, and the mutant run caught 29 of 30 and 20 of 20
+(``signoff run --only lock,design,bench,mutants``). The size check counts
+70,521 cells against 54,000, where the committed RTL gave 64,006.
+
+================================  ============  ============  ============
+Figure                            P12           P22           P23
+================================  ============  ============  ============
+setup WNS, SS (ps)                -99.9         -53.7         -35.9
+setup TNS, SS (ps)                -9,793        -1,815        -537
+hold, FF, ideal clocks (ps)       -20.3         -20.0         -20.6
+cells                             75,551        76,366        77,267
+flops                             12,123        12,171        12,123
+synthesized cells                 67,054        73,398        73,836
+================================  ============  ============  ============
+
+P24 built the clock tree on P23 (``make promontory-cts``, 4 threads). Its
+repair left one setup miss at SS, the clock gate of the result stream's
+data register (-76.8 ps at its enable), with hold at +4.9 ps (SS) and
++2.4 ps (FF). The tiles were hung within 20 ps of their 493.7 ps target
+but tile 1, 64 ps late.
+
 .. image:: images/promontory_place.png

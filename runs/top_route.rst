@@ -126,6 +126,14 @@ its 30 rounds took 81 minutes and left 210::
   M7             2468720         67276            2.73%             0 /  2 / 67
   Total         10316260       1774349           17.20%             3 /  4 / 210
 
+Its repair_design then ran for 32 minutes without ending its first pass.
+A stack trace showed each buffer it made calling the global router for the
+nets it had changed, and the router running its overflow rounds again
+(``FastRouteCore::getOverflow2Dmaze`` under ``updateDirtyRoutes``), since
+the 30 rounds stay set and 210 of overflow was left. The run was stopped
+without a database. The stage now sets the rounds to none once the first
+route is done (commit b2fbe11).
+
 P16 tried wider row channels on a trial build (8.64 um instead of 4.32,
 the limit being 10 um) to see whether the row channels cause the overflow.
 It placed at -84.6 ps (TNS -8,882 ps) against P12's -99.9 ps, and the
