@@ -36,9 +36,8 @@ response words before it can matter, and the tile bench's hold check
 catches it.
 
 After the statistics engine was pipelined and the sorter reworked, the top
-bench passed again (ranking 1,079 cycles, ``build/signoff/lead_bench_top``).
-A mutant run on the pipelined engine, before the sorter change
-(``build/signoff/lead_mut_top``), caught 28 of 30 mutants and 19 of 20
+bench passed again (ranking 1,079 cycles, in a bench run of its own). A
+mutant run on the pipelined engine, before the sorter change, caught 28 of 30 mutants and 19 of 20
 control mutants, with lines at 99.4% and branches at 98.2%. Its survivors
 were the tile's write enable above, bit 0 of a constant exponent in the
 logarithm's leading-one search, and (among the control mutants) a stuck
@@ -53,3 +52,15 @@ with the mutant applied to one chain. The final run
 mutants, with lines at 99.4% and branches at 98.2%, and the bench's runs
 took 25.6 s together. The one survivor is the tile's write enable, which the
 tile bench catches.
+
+On commit c7adde1 a new mutant draw left the lower saturation bound of
+``lane_accumulate`` (bit 8 inverted) surviving at the top, with 28 of 30
+caught. The review case ``near_saturation`` now drives every lane within
+256 of both bounds and across them, and the top's run caught 29 of 30 and
+20 of 20 (commit 22aab39). The same run from all ones, all zeros and three
+random starts passes in every top run, once the result sink waited for the
+first reset and ``+test=ahb`` stopped expecting unwritten SRAM words to
+read 0. On the split statistics engines (commit 1dc7f85) the top's run
+again caught 29 of 30 and 20 of 20, with the latency, ranking and subfield
+figures unchanged. The survivors and the tests for them are listed in the
+design review, section 4.
