@@ -156,10 +156,27 @@ flops                             12,123        12,171        12,123
 synthesized cells                 67,054        73,398        73,836
 ================================  ============  ============  ============
 
+In ``shift`` mode, read in a session of its own on each placed database
+with placement parasitics, P23's worst setup slack is +328.3 ps (a bus
+path of ``hclk``), with TNS 0 and hold -20.6 ps before the tree. The
+tile's placement of T9 gives +5,605.0 ps, TNS 0 and hold +4.9 ps.
+
 P24 built the clock tree on P23 (``make promontory-cts``, 4 threads). Its
 repair left one setup miss at SS, the clock gate of the result stream's
 data register (-76.8 ps at its enable), with hold at +4.9 ps (SS) and
 +2.4 ps (FF). The tiles were hung within 20 ps of their 493.7 ps target
-but tile 1, 64 ps late.
+but tile 1, 64 ps late. The miss is the stream's ``result_ready``, which
+enters 445 ps after its reference register's clock (831 ps at SS) and
+reaches the enable of the data register's clock gate (``load || rst``)
+through 208 ps of logic, while that gate is clocked at 581 ps, 250 ps
+ahead of the reference::
+
+  1284.6 v result_ready (in)
+  1484.5 v u_engine_control.u_result_stream.u_data_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+  1389.0   data required time
+   -95.6   slack (VIOLATED)    (placement parasitics, a later session of the P24 database)
+
+A plain load enable on those registers, or a later clock at that gate,
+would remove it. Neither is made yet.
 
 .. image:: images/promontory_place.png
