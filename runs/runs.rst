@@ -33,6 +33,7 @@ P3    promontory          placement      -160.8      -138,446      -37.7       -
 P4    promontory          placement      -161.6      -133,877      -20.4       -         -      70,610  -          top_placement
 P5    promontory          clock tree     -113.4      -73,730       -194.5      -         -      -       -          top_clock_tree
 T9    correlator_tile     sign-off       +27.0       0             +3.6        0         0      40,217  57.42      tile_signoff
+T10   correlator_tile     sign-off       +27.0       0             +3.6        0         0      40,217  57.42      tile_signoff
 P6    promontory          placement      -202.5      -132,455      -320.0      -         -      70,654  -          top_placement
 P7    promontory          placement      -190.6      -123,258      -36.9       -         -      70,629  -          top_placement
 P8    promontory          placement      -186.8      -184,430      -37.6       -         -      73,858  -          top_placement
@@ -63,7 +64,8 @@ log before that repair. T7's and T8's hold figures are sign-off's own, at
 FF in ``func``. T8 is the signed-off tile. T9 rebuilt the tile from commit
 e9c9fc6, whose shared flow scripts gained the block hooks, and gave the
 same database figures as T6 and T8 and SIGNOFF PASS in a whole run (not
-recorded, so ``runs/signoff.csv`` still holds T8).
+recorded, so ``runs/signoff.csv`` still holds T8). T10 is a whole run on
+T9's database with the GDS streamed again without time stamps (3 cores).
 
 P13 and P14 are the flow's own top stages (``make promontory-cts``,
 ``make promontory-groute``, 8 threads). P14 gives the overflow after five

@@ -56,3 +56,14 @@ T6's (setup +27.0 ps at SS, hold +5.9 ps at FF in the flow, 40,217 cells,
 
 The top's views of T9 give the tile's clock a latency of 266.8 ps rising at
 SS (the clock-tree path of its Liberty), the figure the top's tree aims at.
+
+T10 is a whole run of ``signoff run signoff/correlator_tile.toml -j 3`` on
+T9's database, once the GDS stream carried no time stamps (commit
+7a5a2a8). The tile's GDS was streamed again from the same DEF, and two
+such streams are equal files, so the top's level check can rely on it.
+The verdict and figures are T8's again, and the record check found them
+within 2% of ``runs/signoff.csv``::
+
+  PASS  drc          3 of 3 items passed, 2214 s
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS correlator_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
