@@ -176,7 +176,11 @@ ahead of the reference::
   1389.0   data required time
    -95.6   slack (VIOLATED)    (placement parasitics, a later session of the P24 database)
 
-A plain load enable on those registers, or a later clock at that gate,
-would remove it. Neither is made yet.
+A later clock at that gate (four BUFx2 ahead of its clock pin, 93 ps)
+cut the miss to -5.2 ps in a scratch session on P24's database, but moved
+the 64 registers behind the gate with it, and their paths then read
+-106.0 ps of setup and -102.5 ps of hold. The fix therefore belongs in the
+RTL, a plain load enable on those registers in place of the gate, and is
+not made yet.
 
 .. image:: images/promontory_place.png
