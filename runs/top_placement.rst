@@ -177,10 +177,11 @@ ahead of the reference::
    -95.6   slack (VIOLATED)    (placement parasitics, a later session of the P24 database)
 
 A later clock at that gate (four BUFx2 ahead of its clock pin, 93 ps)
-cut the miss to -5.2 ps in a scratch session on P24's database, but moved
-the 64 registers behind the gate with it, and their paths then read
--106.0 ps of setup and -102.5 ps of hold. The fix therefore belongs in the
-RTL, a plain load enable on those registers in place of the gate, and is
-not made yet.
+cut the miss to -5.2 ps in a scratch session on P24's database, and left
+that session's worst paths elsewhere as they were. That session estimated
+the clock wires otherwise than the flow's stage, and read -106.0 ps of
+setup and -102.5 ps of hold in the statistics engines both before and
+after the change, so only the flow can judge it. Neither this nor a plain
+load enable in place of the gate is made yet.
 
 .. image:: images/promontory_place.png
