@@ -178,10 +178,11 @@ ahead of the reference::
 
 A later clock at that gate (four BUFx2 ahead of its clock pin, 93 ps)
 cut the miss to -5.2 ps in a scratch session on P24's database, and left
-that session's worst paths elsewhere as they were. That session estimated
-the clock wires otherwise than the flow's stage, and read -106.0 ps of
-setup and -102.5 ps of hold in the statistics engines both before and
-after the change, so only the flow can judge it. Neither this nor a plain
+that session's worst paths elsewhere as they were. That session's figures
+differ from the flow's stage, whose report has no other miss: it read
+-106.0 ps of setup and -102.5 ps of hold in the statistics engines both
+before and after the change, for reasons not found, so only the flow can
+judge the change. Neither this nor a plain
 load enable in place of the gate is made yet.
 
 .. image:: images/promontory_place.png
