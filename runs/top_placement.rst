@@ -165,7 +165,9 @@ P24 built the clock tree on P23 (``make promontory-cts``, 4 threads). Its
 repair left one setup miss at SS, the clock gate of the result stream's
 data register (-76.8 ps at its enable), with hold at +4.9 ps (SS) and
 +2.4 ps (FF). The tiles were hung within 20 ps of their 493.7 ps target
-but tile 1, 64 ps late. The miss is the stream's ``result_ready``, which
+but tile 1, 64 ps late. The project's scan shift check on P24's netlist
+(``make checks-scan-shift CHECK_STAGE=cts``) shifted all 85 chains, 76,899
+flops with the tiles' own, in 1,060 cycles and passed. The miss is the stream's ``result_ready``, which
 enters 445 ps after its reference register's clock (831 ps at SS) and
 reaches the enable of the data register's clock gate (``load || rst``)
 through 208 ps of logic, while that gate is clocked at 581 ps, 250 ps
