@@ -134,6 +134,30 @@ the 30 rounds stay set and 210 of overflow was left. The run was stopped
 without a database. The stage now sets the rounds to none once the first
 route is done (commit b2fbe11).
 
+P25 is the same stage on the RTL of commit 1dc7f85 (P24's tree, ``make
+promontory-groute THREADS=8`` in the trial build folder), with the rounds
+set to none after the first route. Its 30 rounds took 86 minutes and left
+334, again most of it on M5 and M7::
+
+  M5             2162309        335206           15.50%             0 /  2 / 146
+  M7             2468720         69673            2.82%             1 /  2 / 119
+  Total         10316034       1831711           17.76%             4 /  5 / 334
+
+Its repair_design was again slow. A stack trace ten minutes in showed
+each buffer still rerouting its nets through the router's overflow count
+over the whole grid (``check2DEdgesUsage`` under ``getOverflow2Dmaze``
+and ``updateDirtyRoutes``), so setting the rounds to none is not enough
+while overflow is left. The session closed with that repair running, and
+P25 wrote no database.
+
+A scratch session on P24's database then tried the repairs on placement
+parasitics after five rounds. repair_design took 73 s (9 slew violations,
+12 buffers, against 436 violations on P18's routes), and the incremental
+global route after it stopped with a segmentation fault (``Signal 11
+received``), so that path is not usable as it stands. The top's routing
+stage is still to be made to end in reasonable time while overflow is
+left.
+
 P16 tried wider row channels on a trial build (8.64 um instead of 4.32,
 the limit being 10 um) to see whether the row channels cause the overflow.
 It placed at -84.6 ps (TNS -8,882 ps) against P12's -99.9 ps, and the

@@ -180,7 +180,8 @@ set upper_adjustment  {M5 0.10 M6 0.10 M7 0.10}
 # tree's rules are dropped beforehand. The rounds are then set to none,
 # because the repairs reroute each net they change with those rounds while
 # any overflow is left: P21's repair_design had not ended its first pass
-# after 32 minutes.
+# after 32 minutes. That was not enough, since each reroute still counts
+# the overflow of the whole grid, and P25's repair was as slow.
 proc before_global_route {} {
   dict for {layer adjustment} $::upper_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
