@@ -80,6 +80,7 @@ set hold_margin         10
 # Routing
 # ---------------------------------------------------------------------------
 set route_vts           {R L SL}
+set route_repair        1
 set route_setup_repair  1
 set layer_adjustment    0.25
 set route_iterations    64

@@ -153,6 +153,7 @@ set hold_margin       5
 # Routing
 # ---------------------------------------------------------------------------
 set route_vts         {R L}
+set route_repair       0
 set route_setup_repair 0
 set layer_adjustment  0.25
 # The detailed router's rounds are capped so that a congested route ends in
@@ -177,11 +178,14 @@ set upper_adjustment  {M5 0.10 M6 0.10 M7 0.10}
 # end after their rounds with what is left, which the detailed router must
 # resolve. With overflow left the router drops one
 # clock net's spacing rule at a time and starts its rounds again, so the
-# tree's rules are dropped beforehand. The rounds are then set to none,
-# because the repairs reroute each net they change with those rounds while
-# any overflow is left: P21's repair_design had not ended its first pass
-# after 32 minutes. That was not enough, since each reroute still counts
-# the overflow of the whole grid, and P25's repair was as slow.
+# tree's rules are dropped beforehand.
+#
+# The repairs on the global routes are left out (route_repair 0), and the
+# top keeps those of its clock tree stage and the design repair below.
+# While overflow is left, each net a repair changes is rerouted through the
+# router's overflow count over the whole grid: P21's repair_design had not
+# ended its first pass after 32 minutes, and P25's was as slow with the
+# rounds set to none after the first route (runs/top_route.rst).
 proc before_global_route {} {
   dict for {layer adjustment} $::upper_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -201,14 +205,7 @@ proc before_global_route {} {
   if {![llength [info commands ::flow_global_route]]} {
     rename ::global_route ::flow_global_route
     proc ::global_route {args} {
-      if {"-start_incremental" in $args} {
-        ::flow_global_route {*}$args
-      } elseif {"-end_incremental" in $args} {
-        ::flow_global_route {*}$args -allow_congestion
-      } else {
-        ::flow_global_route {*}$args -allow_congestion -congestion_iterations $::route_rounds
-        grt::set_congestion_iterations 0
-      }
+      ::flow_global_route {*}$args -allow_congestion -congestion_iterations $::route_rounds
     }
   }
 }
