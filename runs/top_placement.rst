@@ -183,8 +183,22 @@ cut the miss to -5.2 ps in a scratch session on P24's database, and left
 that session's worst paths elsewhere as they were. That session's figures
 differ from the flow's stage, whose report has no other miss: it read
 -106.0 ps of setup and -102.5 ps of hold in the statistics engines both
-before and after the change, for reasons not found, so only the flow can
-judge the change. Neither this nor a plain
-load enable in place of the gate is made yet.
+before and after the change. The cause is the wire model of the clock
+nets. The tree stage estimates them on M5 (``set_wire_rc -clock -layer
+M5`` in the top's clock file), while a session that opens a stage reads
+the kit's default, about 2.7 times the resistance. With the M5 model
+added to the same scratch session, the three worst paths of the statistics
+engines and the SRAM arbiter met::
+
+  stage_tap[1] of chain 7, hold at FF:      -102.48 ps  ->  +2.40 ps
+  energy[29] of chain 7, setup at SS:       -106.04 ps  ->  +3.08 ps
+  sram_write_data[117] of chain 1, hold FF:  -96.04 ps  ->  +7.42 ps
+
+So these paths lie within about 100 ps of a miss on the clock wires'
+model alone, and only the extracted routes can judge them. The later gate
+clock also moved the data register's scan inputs behind it: four buffers
+left their hold at -84.6 ps and six at -135.1 ps, on the kit's model, so
+it would need hold repair too. Neither it nor a plain load enable in place
+of the gate is made yet.
 
 .. image:: images/promontory_place.png
