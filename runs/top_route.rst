@@ -158,6 +158,37 @@ received``), so that path is not usable as it stands. The top's routing
 stage is still to be made to end in reasonable time while overflow is
 left.
 
+P26 is the same stage with the repairs on the global routes left out
+(commit a504126, ``make promontory-groute THREADS=8`` in the trial build
+folder on P24's tree). Its 30 rounds took 90 minutes and left the same
+334 of overflow as P25, and the stage ended 28 s later with its database.
+Read on the global routes' parasitics, its timing is far worse than the
+tree's on placement parasitics (P24: -76.8 ps, hold +2.4 ps)::
+
+  setup_wns_ss_ps            -947.2
+  setup_tns_ss_ps            -474717.3
+  hold_slack_ss_ps           -554.7
+  hold_slack_ff_ps           -460.1
+  clock_arrival_mean_ps      917.8     (P24 on placement parasitics: 765.5)
+  clock_arrival_max_ps       1412.6    (P24: 954.4)
+
+The worst setup path runs from a readout word of chain 3 to its
+accumulate, through a placement buffer whose net has 94 fF and 780 ps of
+wire delay::
+
+  1   94.09  331.15  652.15 1918.28 ^ place9830/Y (BUFx3_ASAP7_75t_R)
+            2339.80  780.27 2698.55 ^ ...u_accumulate/tap_register[7]$_DFF_P_/D
+
+The buffer stands at (299.1, 214.4) um and the register at (295.7, 286.7),
+76 um apart, but the net's guides run north to y = 370 um, west to
+x = 235 um and back south, 290 guide boxes in all: the rounds that removed
+the overflow pushed it round the crowded vertical edges over the east
+column's tiles. The clock nets take such detours too: the latest register clock
+moved from 954.4 to 1,412.6 ps, and the worst hold misses are at the
+readout words of chain 7, whose hold is required at 1,404.7 ps. The global routes thus hide
+the overflow in detours, and the next fix has to give the words that cross
+the tile rows more vertical room over the tiles, rather than more rounds.
+
 P16 tried wider row channels on a trial build (8.64 um instead of 4.32,
 the limit being 10 um) to see whether the row channels cause the overflow.
 It placed at -84.6 ps (TNS -8,882 ps) against P12's -99.9 ps, and the
