@@ -18,6 +18,12 @@ define_corners $corner
 foreach library [kit_liberty [dict get $view_corners $corner] $kit_vts] {
   read_liberty -corner $corner $library
 }
+# The views of a level's hard macros at the same corner, where it has any
+if {[info exists view_macro_liberty]} {
+  foreach library [dict get $view_macro_liberty $corner] {
+    read_liberty -corner $corner $library
+  }
+}
 read_db [stage_database $stage]
 
 set handle [open $::env(FLOW_SDC_DIR)/$flow_block.func.sdc]

@@ -215,6 +215,15 @@ proc before_global_route {} {
 # ---------------------------------------------------------------------------
 # Nothing is placed over the top, so its abstract may block each layer whole
 set abstract_args     {-bloat_occupied_layers}
+# The macros' views for the top's own views, one corner a session. The
+# SRAM has one Liberty file, which serves every corner.
+set view_macro_liberty [dict create \
+  ss [list build/correlator_tile/views/correlator_tile_ss.lib \
+           $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib] \
+  tt [list build/correlator_tile/views/correlator_tile_tt.lib \
+           $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib] \
+  ff [list build/correlator_tile/views/correlator_tile_ff.lib \
+           $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib]]
 set fill_cells {
   FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
   DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
