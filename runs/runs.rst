@@ -54,6 +54,7 @@ P23   promontory          placement      -35.9       -537          -20.6       -
 P24   promontory          clock tree     -76.8       -77           +2.4        -         -      86,610  -          top_placement
 P25   promontory          global route   -           -             -           334       -      -       -          top_route
 P26   promontory          global route   -947.2      -474,717      -460.1      334       -      86,628  -          top_route
+P27   promontory          clock tree     -94.7       -4,782        -0.4        -         -      86,935  -          top_placement
 ====  ==================  =============  ==========  ============  ==========  ========  =====  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -86,7 +87,9 @@ M7 derated by 0.10 (P19) and by 0.25 like the lower layers (P20). P22 to
 P25 were made in a trial build folder from the RTL of commit 1dc7f85
 (placement and tree 4 threads, global route 8 threads). P26 is the
 same global route without the repairs that followed it (commit a504126),
-and its timing is read on the global routes' parasitics.
+and its timing is read on the global routes' parasitics. P27 was a trial
+of another RTL for the result stream, built in a trial build folder to
+its tree at 3 threads, and the change was not taken.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

@@ -201,4 +201,28 @@ left their hold at -84.6 ps and six at -135.1 ps, on the kit's model, so
 it would need hold repair too. Neither it nor a plain load enable in place
 of the gate is made yet.
 
+P27 tried the other fix in a trial build folder: the data register of the
+result stream clocked whenever the stream is active and loaded under its
+own enable, so that ``result_ready`` meets the registers and not the gate
+(RTL on a side branch; the bench, mutants and four-state check pass on
+it). It placed at -46.2 ps (TNS -1,856.2 ps) and after its tree missed by
+-94.7 ps (TNS -4,781.6 ps, 64 endpoints), worse than P24, at the data
+register's own inputs (``make promontory-cts THREADS=3``). A later session
+with the clock wires on M5 shows why: the registers behind that gate are
+clocked at 615.4 ps, while the port budgets count from the register at
+the tree's mean arrival, here 773.8 ps::
+
+  1422.28 ^ u_engine_control.u_result_stream.u_data_gate.u_icg/GCLK
+  1503.40 ^ u_engine_control.u_result_stream.result_data[56]$_SDFFE_PN0P_/CLK
+  1552.80   data arrival time
+  -113.62   slack (VIOLATED)
+
+The miss thus lies in the tree, which clocks the whole branch of that gate
+about 160 ps ahead of the mean, and moving ``result_ready`` from the gate
+to the registers does not help. The change is not taken. The fix is a
+later clock for the gate and its registers together, as the four buffers
+above gave, with hold repair for the scan inputs behind it; it also keeps
+the registers that face ports near the mean arrival, as the sign-off clock
+check asks.
+
 .. image:: images/promontory_place.png
