@@ -174,6 +174,10 @@ G12    The arbiter clears its read word when a first-repetition        open: arg
        holds only if no scan read lands during such a store.           first store comes at least 144 cycles after
                                                                        any scan or abort), neither proved nor
                                                                        asserted
+G13    The port budgets count from the register at the tree's mean     open: the miss of P24 (-76.8 ps) comes from
+       arrival, but the tree balances each clock gate's branch on its  it, and a load enable in the RTL in place of
+       own, so a gate with few registers is clocked early: the result  the gate missed by more (P27,
+       stream's data register about 160 ps ahead of the mean (P27).    ``runs/top_placement.rst``)
 =====  ==============================================================  ==============================================
 
 4. Surviving mutants

@@ -16,46 +16,47 @@ the plan's definition (cells with taps over core, filler and decap out).
 Figures before the clock tree use ideal clocks. A dash marks a figure that
 the run did not produce. The runs are listed in the next table.
 
-====  ==================  =============  ==========  ============  ==========  ========  =====  ======  =========  =======================
-Run   Level               Stage reached  WNS (ps)    TNS (ps)      Hold (ps)   Overflow  DRC    Cells   Util. (%)  Record
-====  ==================  =============  ==========  ============  ==========  ========  =====  ======  =========  =======================
-T1    correlator_tile     placement      -199.7      -58,822       +5.0        -         -      34,342  47.48      tile_placement
-T2    correlator_tile     placement      -5.0        -236          +4.9        -         -      34,398  47.58      tile_placement
-T3    correlator_tile     clock tree     -1.0        -1.2          +9.2        -         -      39,760  52.63      tile_clock_tree
-T4    correlator_tile     clock tree     +25.1       0             +9.7        -         -      39,759  57.11      tile_clock_tree
-T5    correlator_tile     global route   -0.4        -0.8          +9.5        0         -      40,217  57.42      tile_route
-T6    correlator_tile     final          +27.0       0             +5.9        0         0      40,217  57.42      tile_route
-T7    correlator_tile     sign-off       +27.0       0             +3.6        0         0      40,217  57.42      tile_signoff
-T8    correlator_tile     sign-off       +27.0       0             +3.6        0         0      40,217  57.42      tile_signoff
-P1    promontory          placement      -648.4      -403,488      -36.7       -         -      74,577  53.45      top_placement
-P2    promontory          placement      -486.9      -671,410      -37.0       -         -      72,555  53.59      top_placement
-P3    promontory          placement      -160.8      -138,446      -37.7       -         -      70,244  -          top_placement
-P4    promontory          placement      -161.6      -133,877      -20.4       -         -      70,610  -          top_placement
-P5    promontory          clock tree     -113.4      -73,730       -194.5      -         -      -       -          top_clock_tree
-T9    correlator_tile     sign-off       +27.0       0             +3.6        0         0      40,217  57.42      tile_signoff
-T10   correlator_tile     sign-off       +27.0       0             +3.6        0         0      40,217  57.42      tile_signoff
-P6    promontory          placement      -202.5      -132,455      -320.0      -         -      70,654  -          top_placement
-P7    promontory          placement      -190.6      -123,258      -36.9       -         -      70,629  -          top_placement
-P8    promontory          placement      -186.8      -184,430      -37.6       -         -      73,858  -          top_placement
-P9    promontory          clock tree     -376.3      -361,032      -219.0      -         -      -       -          top_clock_tree
-P10   promontory          clock tree     -535.4      -389,916      -235.8      -         -      -       -          top_clock_tree
-P11   promontory          clock tree     -368.2      -400,241      -173.3      -         -      -       -          top_clock_tree
-P12   promontory          placement      -99.9       -9,793        -20.3       -         -      75,551  -          top_placement
-P13   promontory          clock tree     -122.9      -10,009       -7.7        -         -      85,517  -          top_route
-P14   promontory          global route   -           -             -           123,699   -      -       -          top_route
-P16   promontory          placement      -84.6       -8,882        -19.9       -         -      -       -          top_route
-P17   promontory          placement      -99.9       -9,793        -20.3       24,623    -      75,551  -          top_route
-P18   promontory          global route   -           -             -107.0      7,462     -      -       -          top_route
-P19   promontory          global route   -           -             -           165       -      -       -          top_route
-P20   promontory          global route   -           -             -           655       -      -       -          top_route
-P21   promontory          global route   -           -             -           210       -      -       -          top_route
-P22   promontory          placement      -53.7       -1,815        -20.0       -         -      76,366  -          top_placement
-P23   promontory          placement      -35.9       -537          -20.6       -         -      77,267  -          top_placement
-P24   promontory          clock tree     -76.8       -77           +2.4        -         -      86,610  -          top_placement
-P25   promontory          global route   -           -             -           334       -      -       -          top_route
-P26   promontory          global route   -947.2      -474,717      -460.1      334       -      86,628  -          top_route
-P27   promontory          clock tree     -94.7       -4,782        -0.4        -         -      86,935  -          top_placement
-====  ==================  =============  ==========  ============  ==========  ========  =====  ======  =========  =======================
+====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
+Run   Level               Stage reached   WNS (ps)    TNS (ps)      Hold (ps)   Overflow  DRC     Cells   Util. (%)  Record
+====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
+T1    correlator_tile     placement       -199.7      -58,822       +5.0        -         -       34,342  47.48      tile_placement
+T2    correlator_tile     placement       -5.0        -236          +4.9        -         -       34,398  47.58      tile_placement
+T3    correlator_tile     clock tree      -1.0        -1.2          +9.2        -         -       39,760  52.63      tile_clock_tree
+T4    correlator_tile     clock tree      +25.1       0             +9.7        -         -       39,759  57.11      tile_clock_tree
+T5    correlator_tile     global route    -0.4        -0.8          +9.5        0         -       40,217  57.42      tile_route
+T6    correlator_tile     final           +27.0       0             +5.9        0         0       40,217  57.42      tile_route
+T7    correlator_tile     sign-off        +27.0       0             +3.6        0         0       40,217  57.42      tile_signoff
+T8    correlator_tile     sign-off        +27.0       0             +3.6        0         0       40,217  57.42      tile_signoff
+P1    promontory          placement       -648.4      -403,488      -36.7       -         -       74,577  53.45      top_placement
+P2    promontory          placement       -486.9      -671,410      -37.0       -         -       72,555  53.59      top_placement
+P3    promontory          placement       -160.8      -138,446      -37.7       -         -       70,244  -          top_placement
+P4    promontory          placement       -161.6      -133,877      -20.4       -         -       70,610  -          top_placement
+P5    promontory          clock tree      -113.4      -73,730       -194.5      -         -       -       -          top_clock_tree
+T9    correlator_tile     sign-off        +27.0       0             +3.6        0         0       40,217  57.42      tile_signoff
+T10   correlator_tile     sign-off        +27.0       0             +3.6        0         0       40,217  57.42      tile_signoff
+P6    promontory          placement       -202.5      -132,455      -320.0      -         -       70,654  -          top_placement
+P7    promontory          placement       -190.6      -123,258      -36.9       -         -       70,629  -          top_placement
+P8    promontory          placement       -186.8      -184,430      -37.6       -         -       73,858  -          top_placement
+P9    promontory          clock tree      -376.3      -361,032      -219.0      -         -       -       -          top_clock_tree
+P10   promontory          clock tree      -535.4      -389,916      -235.8      -         -       -       -          top_clock_tree
+P11   promontory          clock tree      -368.2      -400,241      -173.3      -         -       -       -          top_clock_tree
+P12   promontory          placement       -99.9       -9,793        -20.3       -         -       75,551  -          top_placement
+P13   promontory          clock tree      -122.9      -10,009       -7.7        -         -       85,517  -          top_route
+P14   promontory          global route    -           -             -           123,699   -       -       -          top_route
+P16   promontory          placement       -84.6       -8,882        -19.9       -         -       -       -          top_route
+P17   promontory          placement       -99.9       -9,793        -20.3       24,623    -       75,551  -          top_route
+P18   promontory          global route    -           -             -107.0      7,462     -       -       -          top_route
+P19   promontory          global route    -           -             -           165       -       -       -          top_route
+P20   promontory          global route    -           -             -           655       -       -       -          top_route
+P21   promontory          global route    -           -             -           210       -       -       -          top_route
+P22   promontory          placement       -53.7       -1,815        -20.0       -         -       76,366  -          top_placement
+P23   promontory          placement       -35.9       -537          -20.6       -         -       77,267  -          top_placement
+P24   promontory          clock tree      -76.8       -77           +2.4        -         -       86,610  -          top_placement
+P25   promontory          global route    -           -             -           334       -       -       -          top_route
+P26   promontory          global route    -947.2      -474,717      -460.1      334       -       86,628  -          top_route
+P27   promontory          clock tree      -94.7       -4,782        -0.4        -         -       86,935  -          top_placement
+P28   promontory          detailed route  -           -             -           -         21,865  -       -          top_route
+====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
 after the tree, so the negative figures of P1 to P4, P6 to P8 and P12 are
@@ -89,7 +90,9 @@ P25 were made in a trial build folder from the RTL of commit 1dc7f85
 same global route without the repairs that followed it (commit a504126),
 and its timing is read on the global routes' parasitics. P27 was a trial
 of another RTL for the result stream, built in a trial build folder to
-its tree at 3 threads, and the change was not taken.
+its tree at 3 threads, and the change was not taken. P28 is the detailed
+route of P26 at 12 threads, stopped in its second iteration by the
+session's end; its DRC figure is the router's count after the first.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

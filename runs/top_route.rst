@@ -189,6 +189,24 @@ readout words of chain 7, whose hold is required at 1,404.7 ps. The global route
 the overflow in detours, and the next fix has to give the words that cross
 the tile rows more vertical room over the tiles, rather than more rounds.
 
+P28 is the detailed route of P26's database (``make promontory-route
+THREADS=12`` in the trial build folder), with the top's cap of twelve
+iterations. Pin access took 7 minutes and track assignment 2. The first
+iteration took 2 h 21 min, 25.5 hours of CPU with a peak of 21.7 GB, and
+left 21,865 violations::
+
+  [INFO DRT-0199]   Number of violations = 21865.
+  [INFO DRT-0267] cpu time = 25:33:20, elapsed time = 02:21:41, memory = 19507.75 (MB), peak = 21747.13 (MB)
+
+The tile's first iteration (T9's route, 8 threads) took 23 min and 2 h 56
+min of CPU and left 10,396, and the tile then needed 28 and 22 minutes for
+its second and third. The top's route was still in its second iteration
+when the session closed, and it wrote no database. At this pace the top's
+detailed route does not fit in one working session. The next changes have
+to cut its work: the detours and crowding over the tiles that the global
+route leaves, and a routing stage that keeps what an interrupted route has
+done.
+
 P16 tried wider row channels on a trial build (8.64 um instead of 4.32,
 the limit being 10 um) to see whether the row channels cause the overflow.
 It placed at -84.6 ps (TNS -8,882 ps) against P12's -99.9 ps, and the
