@@ -56,6 +56,8 @@ P25   promontory          global route    -           -             -           
 P26   promontory          global route    -947.2      -474,717      -460.1      334       -       86,628  -          top_route
 P27   promontory          clock tree      -94.7       -4,782        -0.4        -         -       86,935  -          top_placement
 P28   promontory          detailed route  -           -             -           -         21,865  -       -          top_route
+P29   promontory          clock tree      -45.9       -61           +3.9        -         -       86,487  -          top_placement
+P30   promontory          clock tree      -56.9       -2,752        +4.3        -         -       85,631  -          top_placement
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -92,7 +94,9 @@ and its timing is read on the global routes' parasitics. P27 was a trial
 of another RTL for the result stream, built in a trial build folder to
 its tree at 3 threads, and the change was not taken. P28 is the detailed
 route of P26 at 12 threads, stopped in its second iteration by the
-session's end; its DRC figure is the router's count after the first.
+session's end; its DRC figure is the router's count after the first. P29
+and P30 are trees with the gate balancing step, in trial build folders at
+6 threads, on P23's placement and on P27's RTL.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

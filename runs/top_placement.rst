@@ -225,4 +225,27 @@ above gave, with hold repair for the scan inputs behind it; it also keeps
 the registers that face ports near the mean arrival, as the sign-off clock
 check asks.
 
+P29 and P30 try that later clock as a step of the tree stage, in trial
+build folders at 6 threads (``make promontory-cts THREADS=6``): before the
+tiles and SRAMs are hung, each clock gate of ``clk`` whose registers lead
+the mean register by more than 30 ps gets a chain of BUFx2 ahead of its
+clock pin, about one a 25 ps of lead, in two rounds. A first attempt
+counted the ``hclk`` registers into the mean and put 22 buffers ahead of
+each bus gate; it was stopped, and the step now takes one clock's
+registers. P29 is P23's placement with the step (commit of the step on top
+of e4a0654's RTL): it placed 26 buffers ahead of 16 gates and then 13
+ahead of 11, and its repaired tree left -45.9 ps at SS (TNS -60.7 ps), still at
+the result stream's gate enable, with two other endpoints at -2.2 and
+-2.1 ps and hold at +3.9 ps (FF), against P24's -76.8 ps::
+
+  u_engine_control.u_result_stream.u_data_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1389.94 1435.89  -45.95 (VIOLATED)
+  g_chain[6].u_chain_unit.u_statistics_engine/stat_first[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1526.79 1529.03   -2.23 (VIOLATED)
+
+P30 is P27's RTL with the same step: 37 buffers ahead of 17 gates and
+then 11 ahead of 8, and
+-56.9 ps (TNS -2,752.4 ps) at the stream's position and data registers.
+The step is kept and the load enable is not. The gate's own clock pin
+still runs ahead of its registers by the delay of its branch, and the
+enable from ``result_ready`` meets it there.
+
 .. image:: images/promontory_place.png
