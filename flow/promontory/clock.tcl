@@ -178,10 +178,123 @@ proc connect_tap {buffers tap x y} {
   $half setLocation [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}]
 }
 
+# ---------------------------------------------------------------------------
+# Gated branches
+# ---------------------------------------------------------------------------
+# The tree builder balances each clock gate's branch on its own, and a gate
+# with few registers behind it is then clocked ahead of the rest: the
+# result stream's data register 160 ps ahead of the mean register (P27),
+# from which the port budgets count. Each gate of clk whose registers lead
+# their clock's mean by more than the tolerance gets delay buffers ahead of its clock
+# pin, about one a 25 ps of lead, in two rounds, the second for what the
+# first left.
+set gate_lead_tolerance 30.0
+set gate_delay_buffer   BUFx2_ASAP7_75t_R
+set gate_balance_clock  clk
+
+# The clock gate that drives a register's clock pin through buffers and
+# inverters only, or nothing
+proc register_clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The mean arrival of the balanced clock's registers, and each of its
+# clock gates with the mean arrival of the registers behind it, as a dict
+proc gate_register_means {} {
+  set all {}
+  set arrivals [dict create]
+  foreach pin [all_registers -clock $::gate_balance_clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq $::tile_master || $master eq $::sram_master || [string match ICG* $master]} continue
+    set time [pin_arrival $pin]
+    if {$time eq ""} continue
+    lappend all $time
+    set gate [register_clock_gate [sta::sta_to_db_pin $pin]]
+    if {$gate ne ""} {
+      dict lappend arrivals [$gate getName] $time
+    }
+  }
+  set means [dict create]
+  dict for {gate times} $arrivals {
+    dict set means $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $means]
+}
+
+# Buffers in a chain ahead of a gate's clock pin, at the gate, for the
+# placer to legalize. insert_buffer crashed on a net with the pin as its
+# only load (signal 11), so the chain is built in the database.
+set gate_delay_index 0
+proc delay_clock_gate {gate count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::gate_delay_buffer]
+  set inst [$block findInst $gate]
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net [$clock_pin getNet]
+    set index [incr ::gate_delay_index]
+    set buffer [odb::dbInst_create $block $master clkbuf_gate_delay_$index]
+    set delayed [odb::dbNet_create $block clknet_gate_delay_$index]
+    $delayed setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+proc balance_clock_gates {} {
+  set step 25.0
+  for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    lassign [gate_register_means] mean means
+    set delayed 0
+    set added 0
+    dict for {gate gate_mean} $means {
+      set lead [expr {$mean - $gate_mean}]
+      if {$lead <= $::gate_lead_tolerance} continue
+      set count [expr {int(round($lead / $step))}]
+      if {$count < 1} continue
+      delay_clock_gate $gate $count
+      incr delayed
+      incr added $count
+      utl::info FLW 43 [format "Round %d: %s leads the mean (%.1f ps) by %.1f ps, %d buffers" \
+        $round $gate $mean $lead $count]
+    }
+    utl::info FLW 44 "Round $round: $added delay buffers ahead of $delayed clock gates"
+    if {!$added} break
+  }
+}
+
 # Every macro is hung at once and measured, then hung again with the
 # overhead of its own buffers and wire known. After three rounds each keeps
 # the tap that came nearest its target.
 proc after_clock_tree {} {
+  balance_clock_gates
   estimate_parasitics -placement
   set mean [register_clock_mean]
   set latency [tile_clock_latency ss]
