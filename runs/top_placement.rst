@@ -241,6 +241,18 @@ the result stream's gate enable, with two other endpoints at -2.2 and
   u_engine_control.u_result_stream.u_data_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1389.94 1435.89  -45.95 (VIOLATED)
   g_chain[6].u_chain_unit.u_statistics_engine/stat_first[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1526.79 1529.03   -2.23 (VIOLATED)
 
+The project's clock check on P29's database (``make checks-clock-tree
+CHECK_STAGE=cts CHECK_PARASITICS=estimate``, parasitics from placement)
+gives the top's ``clk`` registers 640.8 to 1,102.2 ps at SS, a skew of
+373.8 ps, against 672.0 to 1,057 ps and 287.9 ps on P13's tree, and the
+same 373.8 ps across the levels (P13: 397.8 ps); the tile clock pins lie
+at 477.9 to 660.4 ps. The step lifts the early gates, but the spread at
+the top's registers widened. The gates are measured before the tiles and
+SRAMs are hung, and the cause of the wider spread was not traced. The
+scan shift check on P29's netlist (``make checks-scan-shift
+CHECK_STAGE=cts``) shifted all 85 chains, 76,899 flops, in 1,060 cycles
+and passed.
+
 P30 is P27's RTL with the same step: 37 buffers ahead of 17 gates and
 then 11 ahead of 8, and
 -56.9 ps (TNS -2,752.4 ps) at the stream's position and data registers.
