@@ -156,11 +156,21 @@ set route_vts         {R L}
 set route_repair       0
 set route_setup_repair 0
 set layer_adjustment  0.25
-# The detailed router's rounds are capped so that a congested route ends in
-# hand, with what is left reported as DRC.
-set route_iterations  12
-set route_rounds      30
+# The detailed router runs its first iteration only, which took 2 h 21 min
+# at 12 threads on P26's routes (P28), so that the route ends within a
+# working session, with what is left reported as DRC.
+set route_iterations  0
+# Five rounds of overflow removal. Thirty left less overflow but pushed
+# nets into detours round the tiles: setup on the global routes' parasitics
+# read -947.2 ps after thirty rounds (P26) and -232.5 ps after five (P31).
+set route_rounds      5
 set upper_adjustment  {M5 0.10 M6 0.10 M7 0.10}
+# The top routes nothing on M2 to M4 over a tile, whose own wires fill 96%,
+# 82% and 69% of those layers; the gaps left between them drew 52,222
+# guides on those layers over the tiles in P26. An obstruction over each
+# tile, short of its edge by the inset in um, keeps its edge pins in reach.
+set tile_blocked_layers {M2 M3 M4}
+set tile_blocked_inset  0.6
 
 # test_mode stays constant in the flow's timing, so that the reset bypasses
 # it opens are not repaired for func, and the resizer then leaves its net
@@ -187,6 +197,7 @@ set upper_adjustment  {M5 0.10 M6 0.10 M7 0.10}
 # ended its first pass after 32 minutes, and P25's was as slow with the
 # rounds set to none after the first route (runs/top_route.rst).
 proc before_global_route {} {
+  block_tile_layers
   dict for {layer adjustment} $::upper_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
@@ -206,6 +217,23 @@ proc before_global_route {} {
     rename ::global_route ::flow_global_route
     proc ::global_route {args} {
       ::flow_global_route {*}$args -allow_congestion -congestion_iterations $::route_rounds
+    }
+  }
+}
+
+proc block_tile_layers {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set inset [ord::microns_to_dbu $::tile_blocked_inset]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::tile_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach name $::tile_blocked_layers {
+      odb::dbObstruction_create $block [$tech findLayer $name] \
+        [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
     }
   }
 }
