@@ -252,11 +252,9 @@ set view_macro_liberty [dict create \
            $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib] \
   ff [list build/correlator_tile/views/correlator_tile_ff.lib \
            $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib]]
-set fill_cells {
-  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-  DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
-  DECAPx10_ASAP7_75t_R
-}
+# Fill and decap of every Vt: the filler step needs fill for each implant
+# that the repairs' LVT cells bring (DPL-0050 with RVT fill alone, P31)
+set fill_cells        {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 set image_groups {
   {u_tile*}
   {g_chain*}
