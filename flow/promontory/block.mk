@@ -20,3 +20,10 @@ promontory_BLACKBOXES := fakeram_256x128
 $(BUILD)/promontory/final/gds.sha: $(BUILD)/correlator_tile/final/correlator_tile.gds
 
 all: promontory
+
+# The sign-off configuration's power feed points, written from the
+# floorplan's M9 straps; the table is pasted into signoff/promontory.toml
+.PHONY: promontory-bumps
+promontory-bumps: $(BUILD)/promontory/floorplan/power_sources.toml
+$(BUILD)/promontory/floorplan/power_sources.toml: $(BUILD)/promontory/floorplan/promontory.odb flow/promontory/bumps.tcl
+	$(promontory_ENV) FLOW_STAGE=floorplan $(OPENROAD) flow/promontory/bumps.tcl > $(@D)/bumps.log 2>&1 || { tail -20 $(@D)/bumps.log; exit 1; }
