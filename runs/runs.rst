@@ -9,9 +9,10 @@ Promontory-CE run table
 1. Runs
 =======
 
-Every run below was made on 2026-12-20 from the committed flow of its
-time, with the thread count given. Timing is at SS (0.63 V, 100 C) with 5%
-OCV and 27 ps setup uncertainty, hold at FF with 8 ps. Utilization follows
+Every run below was made on 2026-12-20 (P31 and P32 on 2026-12-21) from
+the committed flow of its time, with the thread count given. Timing is at
+SS (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at FF
+with 8 ps. Utilization follows
 the plan's definition (cells with taps over core, filler and decap out).
 Figures before the clock tree use ideal clocks. A dash marks a figure that
 the run did not produce. The runs are listed in the next table.
@@ -58,6 +59,9 @@ P27   promontory          clock tree      -94.7       -4,782        -0.4        
 P28   promontory          detailed route  -           -             -           -         21,865  -       -          top_route
 P29   promontory          clock tree      -45.9       -61           +3.9        -         -       86,487  -          top_placement
 P30   promontory          clock tree      -56.9       -2,752        +4.3        -         -       85,631  -          top_placement
+P31   promontory          global route    -232.5      -73,327       -145.1      8,554     -       86,507  -          top_route
+P31   promontory          detailed route  -           -             -           -         16,410  -       -          top_route
+P32   promontory          sign-off        -192.7      -51,760       -158.8      -         592     86,491  55.13      top_route
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -97,6 +101,14 @@ route of P26 at 12 threads, stopped in its second iteration by the
 session's end; its DRC figure is the router's count after the first. P29
 and P30 are trees with the gate balancing step, in trial build folders at
 6 threads, on P23's placement and on P27's RTL.
+P31 is ``make promontory-route THREADS=14`` on P29's tree (commit
+eeefb57), in a trial build folder: its global route with five rounds and
+the tiles' M2 to M4 obstructed, read on the global routes' parasitics, and
+its detailed route of one iteration, whose DRC figure is the router's
+count. P32 is the whole sign-off run on P31's layout after its final stage
+(commit 10de50f, ``-j 12``): its DRC figure is the deck's count in the 274
+windows it ran, and its cells and utilization are the project's checks on
+the routed database.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

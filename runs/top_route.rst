@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. top_route.rst : top-level clock tree and routing, runs P13 to P17
+.. top_route.rst : top-level clock tree and routing, runs P13 to P31
 .. ===========================================================================
 
 ============================================
-Top-level clock tree and routing, P13 to P17
+Top-level clock tree and routing, P13 to P31
 ============================================
 
 P13 is the top's clock tree on P12's placement (``make promontory-cts
@@ -206,6 +206,164 @@ detailed route does not fit in one working session. The next changes have
 to cut its work: the detours and crowding over the tiles that the global
 route leaves, and a routing stage that keeps what an interrupted route has
 done.
+
+P31 is the top's routing on P29's tree with two changes (commit eeefb57,
+``make promontory-route THREADS=14`` in a trial build folder holding P23's
+placement and P29's tree).
+
+First, the top routes nothing on M2 to M4 over a tile. On P26's routes
+12,511 guides on M2, 16,477 on M3 and 23,234 on M4 had their centres over
+a tile, where the tile's own wires cover 96%, 82% and 69% of those layers
+in its abstract, so the detailed router had to thread those nets through
+the gaps between the tile's wires. Each tile now gets an obstruction on
+those layers, 0.6 um short of its edges, so that its M4 pins on the east
+and west edges stay in reach. Second, the global router runs five rounds
+in place of thirty, because thirty rounds removed the overflow by detours.
+Three global routes on P29's tree in scratch sessions (4 threads for E0
+and E1, 6 for E1b) compare the two changes; the flow's own run at 14
+threads gave E1's figures to the last digit. Timing is read on the global
+routes' parasitics:
+
+======  ===========  ======  ========  ==========  ==========  ==========  ========
+Run     Obstruction  Rounds  Overflow  Wire (um)   Setup (ps)  TNS (ps)    Hold FF
+======  ===========  ======  ========  ==========  ==========  ==========  ========
+E0      no           5       7,137     1,026,747   -192.3      -80,062     -137.1
+E1      M2 to M4     5       8,554     1,014,712   -232.5      -73,327     -145.1
+E1b     M2 to M4     30      627       1,252,038   -1,299.4    -703,490    -579.5
+======  ===========  ======  ========  ==========  ==========  ==========  ========
+
+Five rounds took 5 to 6 minutes, thirty took 96 minutes (E1b). The
+thirty rounds add a quarter to the wire and five times the setup miss,
+as in P26. The obstruction costs 1,417 of overflow at five rounds and
+saves 12,035 um of wire and 6,735 ps of TNS; its WNS is 40.2 ps worse.
+What overflow is left lies almost wholly on vertical edges of capacity 0:
+6,570 of the 6,781 entries of P31's congestion report, over tile rows 2
+and 3, in rows of gcells at steps of 5.1 and 5.7 um, which match the
+tile's M6 supply straps (tile y 12.1, 17.3, 23.0, 28.1, 33.8, 38.9, 44.6,
+49.7 and 55.4 um). At one such edge, x 313.5 um over tile 7, the only
+shapes on M5 to M7 were one 0.12 um supply strap of the top on M5 and a
+0.024 um tile wire, so the router's capacity model, not the layout,
+closes those edges; how it does so was not traced.
+
+P31's detailed route then ran its one iteration in 2 h 20 min at 14
+threads (31.8 hours of CPU, peak 22.8 GB), against 2 h 21 min at 12
+threads for P28, and left 16,410 violations, against 21,865::
+
+  [INFO DRT-0199]   Number of violations = 16410.
+  [INFO DRT-0267] cpu time = 31:47:24, elapsed time = 02:19:50, memory = 20152.40 (MB), peak = 22813.62 (MB)
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    146      0    129      0     83      0     20      0
+  EOL                  0    583      0    170      0    146      0     13      0      5      0      4
+  Metal Spacing       88    388      0   1161      0    303      0     57      0     25      0     13
+  Recheck             12   2974      0   1953      0    543      0    123      0     45      0      3
+  Short                0   1364     41    417     14    224     27    204     21    214      2      8
+  eolKeepOut           0   3693      0    565      0    445      0    138      0     28      0     18
+
+The violations on M5 fell from 1,947 to 535 and those on M7 from 180 to
+46, so the traffic over the tiles is no longer the bulk. Of the 16,410,
+14,191 lie in the strip north of the tiles (y above 286 um), and 2,765 in
+one 50 um square of it, x 150 to 200 um and y 300 to 350 um, where the
+engine control and the host interface sit under the north pins. The violations per 50 um square of P31's report are given below,
+north at the top (x and y of the square's south-west corner, in um)::
+
+  y \ x     0     50    100    150    200    250    300
+   350    129    150    530   1017    837    244     81
+   300    656    729   1115   2765   1520    763    933
+   250    292    396    470    537    299    508    475
+   200     40    105    120     62      0     83    295
+   150      6      6      2     31      7     30     15
+   100     61     73    140     57      4     85    174
+    50     34     95    186    102      0     26    104
+     0      0      0      0      7      0      0      9
+
+The next change is therefore in the strip: its logic is placed at a
+density of 0.65 between the SRAMs, most densely at the centre, and the
+router's first iteration leaves most of its M2 and M3 violations there.
+
+P31's final stage (commit 10de50f, 8 threads) filled the top, wrote its
+database, DEF, netlist and abstract, and extracted its parasitics in 148 s;
+its GDS, views and picture followed. An earlier try of that stage stopped
+at its first step, because the top's fill named RVT cells only and the
+tree's and repairs' LVT cells need fill of their own implant (DPL-0050).
+On the extracted parasitics the stage's report reads -207.9 ps of setup at
+SS (TNS -60,372 ps) and -158.8 ps of hold at FF.
+
+.. image:: images/promontory_final.png
+
+P32 is the first whole sign-off run of the top, ``signoff run
+signoff/promontory.toml --record -j 12`` on P31's layout, 60 minutes, of
+which drc took the last 27. Its verdict::
+
+  SIGNOFF FAIL promontory (not signed off): 6 passed; failed: gatesim, equiv, rtl, placement,
+  macros, antenna, power, corners, parasitics, sdc, constrained, exceptions, record; open: size,
+  structure, crossings, grid, routing, ir, drc, lvs, slack, clocks, electrical, levels;
+  not applicable: frozen, rebuilt, faults
+
+Every check listed as failed failed only on its pending row, which had
+been written before the top was routed and no longer matched a miss; those
+rows are removed. Four of the open checks were mended in the
+configuration and pass in runs of their own on the same layout
+(``--only crossings,structure,grid,ir`` and ``--only levels``, each with
+its own --out):
+
+* grid and ir: the configuration had no feed points, so the top's supplies
+  had neither block pins nor sources. The bumps' feed points, written by
+  ``make promontory-bumps`` from the floorplan's M9 straps, are now in the
+  configuration, and the drop reads 1.75% (12.22 mV) against the top's
+  2.0%.
+* crossings: one synchronizer entry named every register of the host
+  interface, so the command and response words were judged as first
+  stages. They are now listed as qualified data, and the handshake levels
+  alone as synchronizers.
+* structure: ``htrans[0]`` is unread and ``result_data[61:59]`` constant,
+  as the interface document states (sections 6.1 and 5.2); both are listed.
+* levels: the tile's own run was not in this build folder. T10's run, whose
+  18 inputs match this build's files byte for byte, was copied in.
+
+The misses that stand, each in ``signoff/pending``, are the size (70,521
+cells against 54,000) and the routed layout's:
+
+======================  =====================================================
+Check                   P32
+======================  =====================================================
+routing                 10,472 markers in 38 rule items, shorts in the trace
+lvs                     1,271 shorts, VDD to VSS among them
+drc                     592 in 20 of 23 rule items, in 274 of 1,368 windows
+slack, setup SS         -192.7 ps, 1,090 of 26,095 endpoints
+slack, hold FF          -158.8 ps, 2,038 endpoints
+electrical, slew        477 pins over 320 ps at SS, worst 731 ps
+clocks                  port registers spread 187.7 ps at SS (44.4 allowed);
+                        clock slew 152.6 ps at TT on 9 pins
+power                   60.91 mW, 49.30 mW of it the macros' (passes)
+======================  =====================================================
+
+The worst setup path ends at the clock gate enable of chain 0's readout
+register. The worst hold paths end at the top's mark registers of chain 0,
+at SS from tile 0's ``response_start`` pin and at FF from a readout word
+through a scan input. No repair follows the route. The project's own checks on P31's layout (``make checks``) gave:
+utilization 55.13% against 53% within 2 points (a miss); channels at most
+8.856 um; Vt mix R 99.24%, L 0.76%, SL 0%; flat timing with each tile's
+SPEF on its instance -211.9 ps of setup at SS and -189.5 ps of hold at FF
+in func (misses), with 5,807 drivers unannotated, which was not traced;
+scan shift PASS through 85 chains in 1,060 cycles on the routed netlist;
+and the clock check below.
+
+==================================  ==================  ===============
+Figure (P31, extracted)             SS (ps)             FF (ps)
+==================================  ==================  ===============
+top registers on clk, insertion     572.9 to 1,128.8    306.9 to 688.8
+top registers on clk, skew          481.4               341.6
+tile clock pins, insertion          407.8 to 580.2      219.7 to 347.4
+SRAM clock pins, insertion          563.7 to 782.1      300.7 to 478.9
+skew across the levels              481.4               341.6
+tile registers alone, skew          33.7                23.4
+==================================  ==================  ===============
+
+The next changes follow from these figures: room for the strip's logic,
+where the router leaves its markers, so that more detailed iterations end
+within a session; a repair of timing and slew after the route; and a tree
+whose port registers arrive together.
 
 P16 tried wider row channels on a trial build (8.64 um instead of 4.32,
 the limit being 10 um) to see whether the row channels cause the overflow.
