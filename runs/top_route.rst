@@ -277,9 +277,21 @@ north at the top (x and y of the square's south-west corner, in um)::
     50     34     95    186    102      0     26    104
      0      0      0      0      7      0      0      9
 
-The next change is therefore in the strip: its logic is placed at a
-density of 0.65 between the SRAMs, most densely at the centre, and the
-router's first iteration leaves most of its M2 and M3 violations there.
+The next change is therefore in the strip. Its logic is placed at a
+target density of 0.65, and the placer fills the centre to that target
+while the strip's ends stay nearly empty. The share of the free area (the
+area less the macros') that P31's routed database fills with cells, fill
+aside, per 25 um square of the strip is given below (a scratch session;
+x and y of the square's south-west corner, in um; a dash where less than
+50 um2 is free)::
+
+  y \ x   0    25    50    75   100   125   150   175   200   225   250   275   300   325   350
+   350    6%    9%    0%   29%   33%   58%   52%   64%   64%   56%   50%    0%   17%    5%    1%
+   325   21%   24%    0%   52%   65%   68%   63%   65%   70%   71%   65%    0%   65%   39%    0%
+   300   24%   62%    0%   59%   59%   66%   66%   64%   67%   64%   60%    0%   66%   35%    0%
+
+The router's first iteration leaves most of its M2 and M3 violations in
+the squares filled to 60% and more.
 
 P31's final stage (commit 10de50f, 8 threads) filled the top, wrote its
 database, DEF, netlist and abstract, and extracted its parasitics in 148 s;
