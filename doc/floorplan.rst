@@ -252,11 +252,13 @@ and took the top's own scan chains away from the column channel. The top's
 The top routes signals on M2 to M7 and its clock on M4 to M7. The pins use
 M4 on the west and east edges and M5 on the north and south edges, where
 the plan had M4 and M6, and M5 and M7. The corridors use M4 and M6, the
-column channel and the readout buses M5 and M7. Over a tile the top may
-use every track that the tile's own shapes leave, since the tile's
-abstract holds those shapes rather than whole blocked layers: the tile
-covers about 18% of M5 and 15% of M6, and none of M7. Over an SRAM M5 to
-M7 are free. M8 and M9 carry power only. An abstract with every used layer
+column channel and the readout buses M5 and M7. Over a tile the top
+routes on M5 to M7, on every track that the tile's own shapes leave, since
+the tile's abstract holds those shapes rather than whole blocked layers:
+the tile covers about 18% of M5 and 15% of M6, and none of M7. M2 to M4,
+which the tile's wires fill to 96%, 82% and 69%, are obstructed over each
+tile from 0.6 um inside its edges, so that the pins on its edges stay in
+reach (routing stage, P31). Over an SRAM M5 to M7 are free. M8 and M9 carry power only. An abstract with every used layer
 blocked whole left the top only M7 over the tiles, and its first global
 route 285,004 of overflow (``runs/top_route.rst``).
 
