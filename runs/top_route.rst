@@ -322,8 +322,9 @@ its own --out):
 * grid and ir: the configuration had no feed points, so the top's supplies
   had neither block pins nor sources. The bumps' feed points, written by
   ``make promontory-bumps`` from the floorplan's M9 straps, are now in the
-  configuration, and the drop reads 1.75% (12.22 mV) against the top's
-  2.0%.
+  configuration. grid passes. ir read 1.75% (12.22 mV) in that run, but
+  the tile's own run was not yet in the build folder, so the tiles drew no
+  power; with it, ir misses (P33 below).
 * crossings: one synchronizer entry named every register of the host
   interface, so the command and response words were judged as first
   stages. They are now listed as qualified data, and the handshake levels
@@ -371,6 +372,18 @@ SRAM clock pins, insertion          563.7 to 782.1      300.7 to 478.9
 skew across the levels              481.4               341.6
 tile registers alone, skew          33.7                23.4
 ==================================  ==================  ===============
+
+P33 is a second whole run on the same layout with the configuration and
+pending list of commit 716c982 (``-j 10``, its own --out). Every check
+but drc had ended when this record was written, and its drc had not: the
+session's stop ends it, so P33 has no verdict. Its checks passed or had
+nothing to judge, except size, electrical, slack, lvs, routing and clocks,
+open with P32's figures, and ir, which failed: with each tile counted at
+its own run's 25.72 mW, the drop reads 5.17% on VDD (36.2 mV inside tile
+2) and 4.99% on VSS (inside tile 1) against the top's 2.0%. That miss is
+now in the pending list; whether the top's grid or the tiles' own grids
+hold most of it was not traced. P32's power figure, 60.91 mW, counted the
+tiles without their runs' power for the same reason.
 
 The next changes follow from these figures: room for the strip's logic,
 where the router leaves its markers, so that more detailed iterations end
