@@ -108,9 +108,10 @@ its detailed route of one iteration, whose DRC figure is the router's
 count. P32 is the whole sign-off run on P31's layout after its final stage
 (commit 10de50f, ``-j 12``): its DRC figure is the deck's count in the 274
 windows it ran, and its cells and utilization are the project's checks on
-the routed database. P33 is a second whole run on the same layout, whose
-drc the session's stop ended; its slack, slew, clock and LVS figures
-equal P32's, and its ir and power count the tiles' own power.
+the routed database. P33 is a second whole run on the same layout, stopped in
+its drc so that CI could run before the session's end; its slack, slew,
+clock and LVS figures equal P32's, and its ir and power count the tiles'
+own power.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

@@ -375,8 +375,8 @@ tile registers alone, skew          33.7                23.4
 
 P33 is a second whole run on the same layout with the configuration and
 pending list of commit 716c982 (``-j 10``, its own --out). Every check
-but drc had ended when this record was written, and its drc had not: the
-session's stop ends it, so P33 has no verdict. Its checks passed or had
+but drc had ended when its drc was stopped, at 114 of 274 windows, so that
+CI could run before the session's end; P33 has no verdict. Its checks passed or had
 nothing to judge, except size, electrical, slack, lvs, routing and clocks,
 open with P32's figures, and ir, which failed: with each tile counted at
 its own run's 25.72 mW, the drop reads 5.17% on VDD (36.2 mV inside tile
