@@ -29,15 +29,15 @@ each.
 | Case  | Failing case                           | Severity  | Fix or reason for none                   | Covered by                   |
 +=======+========================================+===========+==========================================+==============================+
 | R1    | The response summed segments 1 to 4,   | serious   | The response sums segments 0 to 3, and   | +test=review,                |
-|       | so most taps of the last term ended in |           | the fifth is the guard. Tap 63 ends at   | tile bench                   |
-|       | the next subfield and read samples     |           | sample 574, and the 17-bit bound holds   | +test=case +case=tile_r1     |
+|       | so most taps of the last term ended in |           | the fifth is the guard. Tap 47 ends at   | tile bench                   |
+|       | the next subfield and read samples     |           | sample 558, and the 17-bit bound holds   | +test=case +case=tile_r1     |
 |       | sent through the next sector's beam.   |           | (specification 2.6).                     |                              |
 |       | With single-path sectors of gains 100, |           |                                          |                              |
 |       | -60 and 40, the weakest was often      |           |                                          |                              |
 |       | ranked first.                          |           |                                          |                              |
 +-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
 | R2    | Under that sum the last response       | serious   | Removed with R1. The last response       | +test=review,                |
-|       | needed 16 valid groups after the       |           | completes at group 144 of the last       | +test=fields,                |
+|       | needed 16 valid groups after the       |           | completes at group 139 of the last       | +test=fields,                |
 |       | field. With ``sample_valid`` low after |           | subfield, and the ranking time counts    | +test=workload               |
 |       | the field, or a new start within 16    |           | from the field's last sample.            |                              |
 |       | groups, the ranking never began or the |           |                                          |                              |
@@ -63,8 +63,8 @@ each.
 |       | overwrote its sector 0 before the scan |           | and flagged (specification 4.3).         |                              |
 |       | read it.                               |           |                                          |                              |
 +-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
-| R6    | S and R had no range. At W = 64, S =   | moderate  | S takes 1 to 16 and R 1 to 32. Any other | +test=ahb,                   |
-|       | 17 wraps sector 16 onto sector 0, and  |           | write is answered ERROR and leaves the   | +test=review,                |
+| R6    | S and R had no range. At W = 48, S =   | moderate  | S takes 1 to 21 and R 1 to 32. Any other | +test=ahb,                   |
+|       | 22 wraps sector 21 onto sector 0, and  |           | write is answered ERROR and leaves the   | +test=review,                |
 |       | S = 0 or R = 0 completes a field at    |           | register unchanged (specification 6.1).  | +test=gaps                   |
 |       | once and ranks stale SRAM contents.    |           |                                          |                              |
 +-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
@@ -145,8 +145,11 @@ G3     The ``test_mode`` bypass branches of the reset synchronizers    covered o
        are not covered by the bench, which holds ``test_mode`` at 0.
 G4     A compute reset, an ``hresetn`` pulse and a second compute      not tested
        reset within about two ``hclk`` cycles of each other.
-G5     The rule for the window calls for W = 48 (31,899 cells in a     open (specification 9)
-       trial synthesis against 34,417 at W = 64), and W is 64.
+G5     The rule for the window calls for W = 48 (31,899 cells in a     fixed: W is 48 (specification 1 and 9). The
+       trial synthesis against 34,417 at W = 64), and W was 64.        change also corrected the top's scan
+                                                                       sequencer, whose tap count wrapped at 64,
+                                                                       and the review cases ``early_next`` and
+                                                                       ``r6_s21_r1`` cover the new corners
 G6     The top exceeds its cell limit, 64,006 against 54,000.          open (``signoff/pending``)
 G7     The tile's hold slack at FF is +3.6 ps at sign-off, and flat    flat timing of the routed hierarchy not run
        timing of a hierarchy has read 4 to 6 ps worse than a block
@@ -164,14 +167,14 @@ G10    Mutants survived in the mutant runs of commits 0185135 (CI)     the satur
 G11    From an all-ones start the result sink of the top bench took    fixed: the sink records nothing before the
        two all-ones beats as records before the first compute reset    first ``rst_n`` release, and +test=ahb reads
        had acted, so every top run failed. +test=ahb also expected     those two words before the field and expects
-       words 34 and 51 of each chain, in sectors 2 and 3, which a      the same values during the scan. Every top run
+       words 34 and 51 of each chain, above sectors 0 and 1, which a   the same values during the scan. Every top run
        field of two sectors never writes, to read 0 while the chain    passes from all ones
        is scanned.                                                     (``+verilator+rand+reset+1``), all zeros, the
                                                                        default start and random starts with seeds 1
                                                                        to 3
 G12    The arbiter clears its read word when a first-repetition        open: argued from the RTL (a store is made
        store starts, in place of a mask in front of the adders. This   only while a field is absorbed, and a field's
-       holds only if no scan read lands during such a store.           first store comes at least 144 cycles after
+       holds only if no scan read lands during such a store.           first store comes at least 140 cycles after
                                                                        any scan or abort), neither proved nor
                                                                        asserted
 G13    The port budgets count from the register at the tree's mean     open: the miss of P24 (-76.8 ps) comes from
@@ -210,7 +213,7 @@ table with the test that now catches each, or the reason why none can.
 +----------------------------------------+------------------------------------------+------------------------------+
 | ``response_control`` line 76, the      | Response words change in idle cycles     | tile bench +test=gaps        |
 | valid, first and started terms of      | before a write group and at a restart,   | +seed=2 and +test=case       |
-| ``write`` stuck at 1 (top, tile 1).    | never in the 32 cycles after             | +case=tile_workload +gaps=30 |
+| ``write`` stuck at 1 (top, tile 1).    | never in the 24 cycles after             | +case=tile_workload +gaps=30 |
 |                                        | ``response_done`` in which the top reads | +seed=3 (hold check). No top |
 |                                        | them (G2).                               | output changes.              |
 +----------------------------------------+------------------------------------------+------------------------------+

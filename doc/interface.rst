@@ -223,9 +223,10 @@ ranks. Bit 63 of beat 1 marks the last record.
 
 The first beat is valid at most S x W + 60 cycles after the last group of
 the field's last subfield is at the west port, on the chain that finished
-last (specification 4.5). That is 1,084 cycles at S = 16, against the
-specification's bound of 2,100 cycles. The records are in the record window
-(section 6.4) before the first beat is valid.
+last (specification 4.5). That is 1,068 cycles at S = 21, with 168
+candidates from eight chains, against the specification's bound of 2,100
+cycles. The records are in the record window (section 6.4) before the first
+beat is valid.
 
 6. AHB-Lite slave
 =================
@@ -263,7 +264,7 @@ address maps to nothing                 offsets 0x0024 to 0x00FF and 0x0180 to
                                         0x7FFF
 write to a read-only location           ``ID``, ``RESULT_COUNT``, ``FIELD_COUNT``,
                                         the record and SRAM windows
-``SECTORS`` out of range                32-bit write data outside 1 to 16
+``SECTORS`` out of range                32-bit write data outside 1 to 21
 ``REPEATS`` out of range                32-bit write data outside 1 to 32
 compute domain in reset                 section 9.5
 ======================================  ==========================================
@@ -283,7 +284,7 @@ Offset   Name              Type  Reset         Content
 0x0008   ``STATUS``        RW1C  0x00000000    engine state, flags and chains, see
                                                the next table
 0x000C   ``CHAIN_MASK``    RW    0x000000FF    [7:0] enabled chains
-0x0010   ``SECTORS``       RW    0x00000010    [4:0] S, 1 to 16
+0x0010   ``SECTORS``       RW    0x00000015    [4:0] S, 1 to 21
 0x0014   ``REPEATS``       RW    0x00000001    [5:0] R, 1 to 32
 0x0018   ``THRESHOLD``     RW    0xFFFFFFFF    first-arrival threshold on tap power
 0x001C   ``RESULT_COUNT``  RO    0x00000000    [3:0] records of the last ranked field
@@ -347,9 +348,10 @@ record are read by separate transfers, which can straddle an update. Reading
 The word at offset 0x8000 + 0x1000c + 16a + 4k returns tap k (0 to 3) of
 word a (0 to 255) of chain c's SRAM, with Q in bits [31:16] and I in bits
 [15:0]. Tap t of sector s lies in word a = s x W/4 + t div 4 at k = t mod 4,
-with W/4 = 16 (specification 4.4). Words of sectors at or above S are never
-written by a field. The SRAM contents are undefined after power-up and are
-kept through either reset.
+with W/4 = 12 (specification 4.4), so sector 20 ends at word 251. Words of
+sectors at or above S, and words 252 to 255, are never written by a field.
+The SRAM contents are undefined after power-up and are kept through either
+reset.
 
 7. Field control
 ================
@@ -443,7 +445,7 @@ chain has absorbed its field at the ``response_done`` of subfield
 S x R - 1. It is then locked until the scan has read its sectors. Marks of
 chains that have not joined, or that have absorbed, are ignored.
 
-A tile completes a response only when 144 groups of a subfield have passed
+A tile completes a response only when 140 groups of a subfield have passed
 without a new start, so a start in mid-subfield discards that subfield on its
 chain. A field whose next ``sample_first`` follows its last group at once is
 ranked normally, and that start is dropped and flagged.
@@ -501,7 +503,7 @@ stop that field, and no later field opens until RUN is set again.
 
 Each chain's SRAM serves accumulation first, then the statistics scan, then
 AHB-Lite reads (specification 4.4). Accumulation reads and writes each word
-of a sector once per response, within 40 cycles of ``response_done``. The
+of a sector once per response, within 32 cycles of ``response_done``. The
 scan only reads. The outcomes where requests meet are given in the next
 table.
 
@@ -511,7 +513,7 @@ Requests                                     Outcome
 accumulation and a read of the same word     the read returns the old or the new sum,
                                              the order is free
 accumulation and a read of another word      the read returns the stored value after
-                                             at most 40 ``clk`` cycles of waiting
+                                             at most 32 ``clk`` cycles of waiting
 scan and a read                              the read returns the stored value and
                                              waits at most until the scan ends
 accumulation and scan                        never meet, since the scan starts after
@@ -680,9 +682,9 @@ ignored.
 ------------------
 
 ``response_data`` is the word selected by ``response_select`` two cycles
-earlier: the tile registers the select and the selected word. Word w (0 to 15) holds
-taps 4w to 4w+3 as the next table gives, each 17-bit signed (specification
-3.3).
+earlier: the tile registers the select and the selected word. Word w (0 to
+11) holds taps 4w to 4w+3 as the next table gives, each 17-bit signed
+(specification 3.3). A select of 12 to 15 gives an unspecified word.
 
 ======  ============  ============
 Tap     I             Q
@@ -696,16 +698,17 @@ Tap     I             Q
 ``response_start`` and ``response_done`` are one-cycle pulses. Each follows
 the group that causes it by exactly 10 cycles, counted from the cycle in
 which that group is at ``sample_data``. ``response_start`` follows the group
-marked ``sample_first``, and ``response_done`` follows group 143 of a
-subfield. Since both keep this one delay, the two never pulse in the same
+marked ``sample_first``, and ``response_done`` follows group 139 of a
+subfield, in which word 11 of the last summed segment is written. Since both keep this one delay, the two never pulse in the same
 cycle and leave the tile in the order of their groups.
 
 After ``response_done`` every word holds the complete response until the
 next subfield or field writes it, in its own group 32 + w. At full rate word
-w therefore keeps its value for at least 48 + w cycles from the cycle of
+w therefore keeps its value for at least 52 + w cycles from the cycle of
 ``response_done`` when the next subfield starts at group 160, and for at
-least 32 + w cycles when a ``sample_first`` comes in groups 144 to 159. The
-top must read word w within that time.
+least 32 + w cycles when a ``sample_first`` comes in groups 140 to 159. The
+top must read word w within that time, and reads word 11, the last, 29
+cycles after ``response_done`` at the latest (specification 4.4).
 
 No ``response_done`` is given before the first ``sample_first`` after reset.
 A ``sample_first`` in mid-subfield restarts the group count at 0, and the

@@ -115,8 +115,8 @@ Port                       Dir   Width  Function
 
 ``store`` is given one cycle after the field control sees ``response_done``,
 which is two cycles after the tile's pulse on an odd chain and three on an
-even chain. The unit reads the 16 response words and finishes the SRAM
-writes within 40 cycles of the tile's pulse. The unit registers the tile's
+even chain. The unit reads the 12 response words and finishes the SRAM
+writes within 32 cycles of the tile's pulse. The unit registers the tile's
 word twice, once in a register fed only by ``response_data`` and placed by
 the tile, and once beside the adders in the SRAM strip, so that the route of
 up to 300 um between the two has a cycle of its own. The second register
@@ -139,8 +139,8 @@ Step   Word w
 2w+5   SRAM write of the sum
 =====  ==========================================================
 
-The tile therefore reads word 15 in step 32, 36 cycles after its pulse on
-an even chain and 11 cycles before a ``sample_first`` at group 144 can have
+The tile therefore reads word 11 in step 24, 28 cycles after its pulse on
+an even chain and 15 cycles before a ``sample_first`` at group 140 can have
 that word overwritten.
 
 ``scan_start`` is given only while ``store_busy`` is low, and ``stat_valid``

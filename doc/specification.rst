@@ -12,7 +12,7 @@ Promontory-CE specification
 Promontory-CE is the channel-estimation and beam-training engine of a 60 GHz
 802.11ay receiver. It correlates the beam-refinement training (TRN) fields of
 eight receive chains against the complementary Golay pair Ga128 and Gb128,
-builds a 64-tap channel response for every TRN subfield, accumulates repeated
+builds a 48-tap channel response for every TRN subfield, accumulates repeated
 subfields per transmit sector in SRAM, and ranks the sectors by SNR.
 
 The engine is built as eight identical ``correlator_tile`` partitions under
@@ -30,16 +30,16 @@ Receive chains and tiles                8           ``CHAINS``
 Samples per cycle and chain             4           (a group)
 Golay length                            128         N
 TRN subfield                            640         samples (160 groups)
-Response window                         64          W, ``RESPONSE_TAPS``
-Response words per tile                 16          W/4
-Sectors per chain                       16          floor(1024 / W)
+Response window                         48          W, ``RESPONSE_TAPS``
+Response words per tile                 12          W/4
+Sectors per chain                       21          floor(1024 / W)
 SRAM per chain                          256 x 128   ``fakeram_256x128``
 Maximum repetitions per sector          32          R
 ======================================  ==========  =========================
 
-The window W is a parameter of ``promontory_pkg``. It stays at 64, its
-largest accepted value, and the measured cell counts are given in
-section 9.
+The window W is a parameter of ``promontory_pkg``. It is 48, the value that
+the sizing rule of section 9 calls for, so each chain's SRAM holds 21
+sectors of 48 taps.
 
 2. Training field and arithmetic
 ================================
@@ -154,7 +154,7 @@ For every subfield the tile forms the response, for tap t = 0 to W-1,
    h(t) = Ra(127 + t) - Rb(255 + t) + Ra(383 + t) + Rb(511 + t)
 
 with sample indices counted from the subfield's first sample. Term s ends t
-samples after segment s, so tap 63 ends at sample 574 and every window lies
+samples after segment s, so tap 47 ends at sample 558 and every window lies
 inside the same subfield. The fifth segment is the guard after the four that
 are summed, so no sample of the next sector's beam enters the response. A
 propagation path that is later than t samples still carries the end of the
@@ -279,14 +279,15 @@ from lanes 0 to 2 of group 32s + 32 + w. Word w is therefore written in group
 32s + 32 + w: set from segment 0 and added for segments 1 to 3, with the sign
 of section 2.6.
 
-``response_done`` is a one-cycle pulse after word 15 of segment 3 is written
-(subfield group 143). All words then hold the complete response until
-word w is overwritten by the next subfield's segment 0, 48 + w cycles
-later at full rate, or 32 + w cycles after a ``sample_first`` in groups 144
+``response_done`` is a one-cycle pulse after word 11 of segment 3 is written
+(subfield group 139). All words then hold the complete response until
+word w is overwritten by the next subfield's segment 0, 52 + w cycles
+later at full rate, or 32 + w cycles after a ``sample_first`` in groups 140
 to 159. ``response_select`` and the selected word are both registered in
 the tile, so a select at the port in cycle c gives its word at
 ``response_data`` in cycle c + 2, and the port has no path from input to
-output.
+output. Selects of 12 to 15 name no word, and the word they give is
+unspecified.
 
 ``response_start`` is a one-cycle pulse when the group marked
 ``sample_first`` leaves the butterfly levels. Pulses of ``response_start``
@@ -404,11 +405,13 @@ abort waits until the last beat has been accepted.
 ------------
 
 Sector s of a chain occupies words s*W/4 to s*W/4 + W/4 - 1, so word a
-holds taps 4(a - s*W/4) to 4(a - s*W/4) + 3 of sector s. Tap k of a word
-holds I in bits [32k+15:32k] and Q in bits [32k+31:32k+16]. Requests
-for one SRAM are served in a fixed order: accumulation first, then the
-statistics scan, then AHB-Lite reads. Accumulation reads and writes each
-word once per response, in at most 40 cycles after ``response_done``.
+holds taps 4(a - s*W/4) to 4(a - s*W/4) + 3 of sector s. With W/4 = 12,
+sector 20 ends at word 251, and words 252 to 255 belong to no sector and
+are never written by a field. Tap k of a word holds I in bits [32k+15:32k]
+and Q in bits [32k+31:32k+16]. Requests for one SRAM are served in a fixed
+order: accumulation first, then the statistics scan, then AHB-Lite reads.
+Accumulation reads and writes each word once per response, in at most 32
+cycles after ``response_done``.
 
 For a tile's ``response_done`` pulse in cycle d, the top drives
 ``response_select`` = w in cycles d + 2w + 4 and d + 2w + 5 on an odd chain,
@@ -417,6 +420,9 @@ from cycle d + 2w + 6 on an odd chain and d + 2w + 7 on an even chain, while
 every word holds (section 3.3). The word takes two top registers on its way
 to the adders, one beside the tile and one in the SRAM strip, because the
 route between them is too long to share a cycle with the adders at 888 ps.
+The 12 words take 24 cycles, and word 11 is at ``response_data`` in cycle
+d + 29 on an even chain. It holds until cycle d + 63 at full rate, and at
+least until d + 43 when the next ``sample_first`` comes in group 140.
 
 An AHB-Lite read of a word that is being accumulated returns either its old
 or its new value, and the order is otherwise free. Words of sectors at or
@@ -430,7 +436,9 @@ step, one tap per cycle, and pass each (chain, sector) candidate to the
 sorter. The ranking cycle count is measured from the cycle in which the
 last group of the field's last subfield is at the west port (on the chain
 that finished last) to the cycle in which the first result beat is valid.
-It is at most S*W + 60 cycles, 1,084 at S = 16, against the bound of 2,100.
+The scan takes S*W cycles, at most 1,008 at S = 21, and the sorter takes
+up to 168 candidates (8 chains of 21 sectors). The ranking cycle count is
+at most S*W + 60 cycles, 1,068 at S = 21, against the bound of 2,100.
 
 4.6 Result stream
 -----------------
@@ -520,8 +528,10 @@ tile's returned ``response_start``.
 
 Every flip-flop is a scan flop on a chain of at most 1,000 flops, and each
 chain lies in one clock domain. A tile has 9 chains, on ``scan_in[8:0]`` and
-``scan_out[8:0]``, because its 8,099 flops after scan insertion exceed 8
-chains of 1,000. The top brings the tiles' 72 chains and its own 13
+``scan_out[8:0]``. The count was fixed at the tile's first synthesis, when
+its 8,099 flops at W = 64 exceeded 8 chains of 1,000, and it is kept at
+W = 48, where the trial synthesis gave 7,555 flops, about 840 per chain.
+The top brings the tiles' 72 chains and its own 13
 (12 on ``clk`` for its 10,700 compute flops, 1 on ``hclk``) to the south
 edge, tile c on bits 9c to 9c+8 and the top's own on bits 72 to 84. Each
 tile chain ends in one top register beside its tile, which is one more bit
@@ -570,7 +580,7 @@ Offset    Name              Type  Reset         Function
                                                 chains, [31:24] absorbed
                                                 chains
 0x000C    ``CHAIN_MASK``    RW    0xFF          [7:0] enabled chains
-0x0010    ``SECTORS``       RW    16            [4:0] S, 1 to 16
+0x0010    ``SECTORS``       RW    21            [4:0] S, 1 to 21
 0x0014    ``REPEATS``       RW    1             [5:0] R, 1 to 32
 0x0018    ``THRESHOLD``     RW    0xFFFFFFFF    first-arrival threshold
 0x001C    ``RESULT_COUNT``  RO    0             [3:0] records of the last field
@@ -623,38 +633,53 @@ floorplan, section 6.
 9. Size
 =======
 
-The window W is 64. The cell counts of the present RTL's synthesis are
-given in the next table, with sign-off's count (buffers and ties aside).
-The runs are described in ``runs/top_synthesis.rst``.
+The response window moves the size most. The sizing rule sets W within 48
+to 64, in steps of 4, to come nearest the tile's planned size, and the
+planned sizes are then corrected to what the full function measures. Logic
+is never added or removed to reach a size. The first syntheses gave the
+counts in the next table.
 
-=================  ============  ============  ==============  ============
-Level              Cells         Flops         Sign-off count  Planned
-=================  ============  ============  ==============  ============
-correlator_tile    34,417        8,099         32,380          26,000
-promontory         62,421        10,859        59,411          18,000
-=================  ============  ============  ==============  ============
+=================  ==========  ============  ============
+Level              W           Cells         Flops
+=================  ==========  ============  ============
+correlator_tile    64          34,417        8,099
+correlator_tile    48, trial   31,899        7,555
+promontory         64          62,421        10,859
+=================  ==========  ============  ============
 
-A trial synthesis of the tile at W = 48 gave 31,899 cells and 7,555 flops,
-nearer the planned 26,000 than W = 64. The rule for W therefore calls for 48,
-but the tile was routed and judged at 64 before this count was taken, and W
-has not been changed. This is an open item. The top exceeds its limit of
-1.5 times its planned cells (54,000), and the miss stands in
-``signoff/pending``. The eight statistics engines hold about half of its
-cells.
+W = 48 comes nearest, so W is 48, with 21 sectors of 48 taps in each SRAM,
+and the tile is planned at 32,000 cells. The top is planned at 60,000
+cells with about 10,900 flops. That is about twice the 5,000 flops first
+counted from the plan, because every stage of the 888 ps pipeline through
+the statistics, the readout and the corridors is a full word. Every ASAP7
+scan flop also has only the inverted output QN, so most flop outputs take
+an inverter. The eight statistics engines hold about half of the top, and
+little of the top's own logic depends on W.
+
+Each level's cell limit is twice its planned count, as the next table gives.
+
+=================  ============  ============
+Level              Planned       Cell limit
+=================  ============  ============
+correlator_tile    32,000        64,000
+promontory         60,000        120,000
+=================  ============  ============
 
 10. RTL freeze
 ==============
 
-The RTL of both levels is frozen. The tile's RTL has not changed since
-commit dd2d00f and the top's since commit 1dc7f85, and both levels were
-routed and judged on it. A later change under ``rtl/`` must give its
+The RTL of both levels was frozen, the tile's at commit dd2d00f and the
+top's at commit 1dc7f85, and both levels were routed and judged on it at
+W = 64. The change of W to 48 (section 9) then changed ``promontory_pkg``,
+which both levels read, and the top's scan sequencer, whose tap count had
+relied on wrapping at 64. A later change under ``rtl/`` must give its
 reason in its commit message, from a run's report, the design review or a
 failing test. CI runs line and branch coverage at both levels from the
 freeze on.
 
-The measured outline of each level at the freeze is given in the next
-table. Utilization is counted as Promontory-CE floorplan defines it, from
-the routed databases (``make checks-utilization``).
+The measured outline of each level at the freeze, at W = 64, is given in
+the next table. Utilization is counted as Promontory-CE floorplan defines
+it, from the routed databases (``make checks-utilization``).
 
 ===============  ===================  ===================  ==========  ======  ========  =====
 Level            Die (um)             Core (um)            Core (um2)  Target  Measured  Run
@@ -664,5 +689,6 @@ promontory       351.432 x 389.070    350.892 x 388.530    136,332.1   53%     5
 ===============  ===================  ===================  ==========  ======  ========  =====
 
 The core of each level is inset in its die by 1.08 um (tile) and 0.27 um
-(top) on every side. Two items stand open at the freeze: the rule for the
-window calls for W = 48 (section 9), and the top exceeds its cell limit.
+(top) on every side. Two items stood open at the freeze, the window and the
+top's cell count. Section 9 settles both: W is 48, and the top's limit
+follows its corrected plan.

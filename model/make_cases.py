@@ -239,7 +239,7 @@ def write_tile_case(folder, first, valid, data_i, data_q):
     write_hex(folder / "params.hex", [rows], 32)
     write_hex(folder / "stimulus.hex", stimulus, 66)
     write_hex(folder / "corr.hex", corr, 81)
-    write_hex(folder / "response.hex", responses, 2176)
+    write_hex(folder / "response.hex", responses, 2 * model.TAP_BITS * model.TAPS)
     return result
 
 
@@ -273,7 +273,7 @@ def trn_field(channels, sigma, rng):
 @top_case
 def case_workload():
     rng = np.random.default_rng(101)
-    sectors, repeats = 16, 2
+    sectors, repeats = model.SECTORS_MAX, 2
     streams = {}
     for chain in range(CHAINS):
         channels = [random_channel(rng, int(rng.integers(2, 5))) for _ in range(sectors)]
@@ -395,6 +395,32 @@ def case_r2_next():
 
 
 @top_case
+def case_early_next():
+    rng = np.random.default_rng(125)
+    sectors, repeats = 2, 2
+    subfields = sectors * repeats
+    streams = {}
+
+    # Chain c starts its next field 1 + 2c groups after the last response is
+    # complete, so the tile rewrites that response while the top reads it
+    last_start = (subfields - 1) * model.SUBFIELD_GROUPS
+    for chain in range(CHAINS):
+        cut = last_start + model.DONE_GROUP + 1 + 2 * chain
+        i, q = trn_field([random_channel(rng, 3) for _ in range(sectors) for _ in range(repeats)], 3.0, rng)
+        stream = Stream()
+        stream.send(i[:cut * LANES], q[:cut * LANES])
+        stream.send(*trn_field([random_channel(rng, 3)], 3.0, rng))
+        streams[chain] = stream
+    case = (streams, sectors, repeats, 0xFF, 1_000_000)
+
+    def check(result, valid, first):
+        starts = np.flatnonzero(first[:, 0])
+        require(starts[1] - starts[0] == last_start + model.DONE_GROUP + 1, "chain 0 starts right after its last response")
+        require(len(result.rankings) == 1 and result.flags == model.FLAG_DROPPED, "one ranking, next field dropped")
+    return case, check
+
+
+@top_case
 def case_r5_late_restart():
     rng = np.random.default_rng(151)
     sectors, repeats = 2, 2
@@ -423,9 +449,9 @@ def case_r5_late_restart():
 
 
 @top_case
-def case_r6_s16_r1():
+def case_r6_s21_r1():
     rng = np.random.default_rng(161)
-    sectors = 16
+    sectors = 21
     streams = {}
     for chain in range(CHAINS):
         stream = Stream()
@@ -434,7 +460,11 @@ def case_r6_s16_r1():
     case = (streams, sectors, 1, 0xFF, 2_000_000)
 
     def check(result, valid, first):
+        require(sectors == model.SECTORS_MAX, "S at its largest value")
         require(len(result.rankings) == 1, "the field is ranked")
+        last_word = sectors * model.RESPONSE_WORDS - 1
+        require(result.sram.written[:, last_word].all() and not result.sram.written[:, last_word + 1:].any(),
+                f"every chain writes up to word {last_word} and no further")
     return case, check
 
 
@@ -647,7 +677,7 @@ def case_tile_gaps():
     i, q = trn_field([random_channel(rng, 3) for _ in range(2)], 3.0, rng)
 
     # Restart at group 100 of the second subfield, stray sample_first while idle,
-    # then 150 groups of noise after the field, whose count wraps past group 143
+    # then 150 groups of noise after the field, whose count wraps past its done group
     restart = model.SUBFIELD_GROUPS + 100
     stream.send(i[:restart * LANES], q[:restart * LANES], gap=0.3, rng=gaps, garbage=gaps)
     stray = next(row for row in range(stream.rows - 1, 0, -1) if not stream.valid[row])

@@ -11,7 +11,7 @@ GOLAY_LENGTH = 128
 SEGMENTS = 5
 SUBFIELD_SAMPLES = SEGMENTS * GOLAY_LENGTH
 SUBFIELD_GROUPS = SUBFIELD_SAMPLES // LANES
-TAPS = 64
+TAPS = 48
 RESPONSE_WORDS = TAPS // LANES
 SECTORS_MAX = 1024 // TAPS
 REPEATS_MAX = 32
@@ -28,8 +28,9 @@ SUM_MIN = -32768
 SUM_MAX = 32767
 LOG_FRACTION = 8
 
-# Tile marks and field rules, in cycles
-DONE_GROUP = 143
+# Tile marks and field rules, in cycles. The response is complete once
+# word W/4 - 1 of the last summed segment is written.
+DONE_GROUP = (SEGMENTS - 1) * GOLAY_LENGTH // LANES + RESPONSE_WORDS - 1
 START_DELAY = 12
 DONE_DELAY = 12
 JOIN_WINDOW = 16
@@ -142,7 +143,7 @@ RESPONSE_TERMS = ((0, 1, "a"), (1, -1, "b"), (2, 1, "a"), (3, 1, "b"))
 
 
 def response(ra_i, ra_q, rb_i, rb_q, start):
-    """Subfield response h(t), t = 0 to 63, for a subfield that starts at sample index start."""
+    """Subfield response h(t), t = 0 to W - 1, for a subfield that starts at sample index start."""
     taps = np.arange(TAPS)
     h_i = np.zeros(TAPS, dtype=np.int64)
     h_q = np.zeros(TAPS, dtype=np.int64)
@@ -338,7 +339,8 @@ def run_tile(first, valid, data_i, data_q):
 
     Returns the correlation group and check bit of every row, the rows of every
     field start, and every completed subfield response with the row of its
-    group 143 and the row of its group 159 (None when that group never came).
+    group DONE_GROUP and the row of its group 159 (None when that group never
+    came).
     """
     first = np.asarray(first, dtype=bool)
     valid = np.asarray(valid, dtype=bool)

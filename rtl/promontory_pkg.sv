@@ -11,7 +11,7 @@ package promontory_pkg;
   localparam int CORR_BITS     = 10;
 
   // Response window and sectors
-  localparam int RESPONSE_TAPS  = 64;
+  localparam int RESPONSE_TAPS  = 48;
   localparam int RESPONSE_WORDS = RESPONSE_TAPS / LANES;
   localparam int WORD_SELECT    = $clog2(RESPONSE_WORDS);
   localparam int TAP_BITS       = 17;

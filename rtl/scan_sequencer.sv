@@ -36,15 +36,17 @@ module scan_sequencer
       scan_start  <= 1'b1;
       scan_sector <= '0;
     end else if (scanning) begin
-      tap        <= tap + 1'b1;
       scan_start <= 1'b0;
       if (tap == TAP_INDEX'(RESPONSE_TAPS - 1)) begin
+        tap <= '0;
         if (scan_sector == sectors - 1'b1) begin
           scanning <= 1'b0;
         end else begin
           scan_start  <= 1'b1;
           scan_sector <= scan_sector + 1'b1;
         end
+      end else begin
+        tap <= tap + 1'b1;
       end
     end
   end

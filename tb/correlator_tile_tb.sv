@@ -20,8 +20,8 @@ module correlator_tile_tb;
   } group_entry_t;
 
   typedef struct {
-    int            cycle;
-    logic [2175:0] words;
+    int                          cycle;
+    logic [WORDS*WORD_BITS-1:0]  words;
   } response_entry_t;
 
   // ===========================================================================
@@ -95,7 +95,7 @@ module correlator_tile_tb;
   logic [31:0]   case_params   [8];
   logic [65:0]   case_stimulus [MAX_ROWS];
   logic [80:0]   case_corr     [MAX_ROWS];
-  logic [2175:0] case_response [MAX_RESPONSES];
+  logic [WORDS*WORD_BITS-1:0] case_response [MAX_RESPONSES];
   int            case_rows      = 0;
   int            case_responses = -1;
 
@@ -220,20 +220,20 @@ module correlator_tile_tb;
 
   // The last response, and the last select cycle at which each word must
   // still hold it (-1 while its next write is not yet due, -2 when void)
-  logic [2175:0]   held_words;
+  logic [WORDS*WORD_BITS-1:0] held_words;
   int              held_until [WORDS];
   int              hold_select_cycle [$];
   int              hold_select_word [$];
   int              holds_checked  = 0;
 
-  function automatic logic [2175:0] expected_response();
-    int            h_i [TAPS];
-    int            h_q [TAPS];
-    logic [2175:0] words;
+  function automatic logic [WORDS*WORD_BITS-1:0] expected_response();
+    int                         h_i [TAPS];
+    int                         h_q [TAPS];
+    logic [WORDS*WORD_BITS-1:0] words;
 
     subfield_response(subfield_i, subfield_q, h_i, h_q);
     for (int w = 0; w < WORDS; w++)
-      words[136 * w +: 136] = response_word(h_i, h_q, w);
+      words[WORD_BITS * w +: WORD_BITS] = response_word(h_i, h_q, w);
     return words;
   endfunction
 
@@ -366,7 +366,7 @@ module correlator_tile_tb;
             held_until[w] = -1;
         end
       end else if (done_queue.size() > 0 && cycle - done_queue[0].cycle > LATENCY) begin
-        fail($sformatf("no response_done for group 143 of cycle %0d", done_queue[0].cycle));
+        fail($sformatf("no response_done for group %0d of cycle %0d", DONE_GROUP, done_queue[0].cycle));
         void'(done_queue.pop_front());
       end
     end
@@ -400,7 +400,7 @@ module correlator_tile_tb;
           // Group 32 + w writes word w, which changes after WRITE_DELAY edges
           if (group_index >= 32 && group_index < 32 + WORDS && held_until[group_index - 32] == -1)
             held_until[group_index - 32] = cycle + WRITE_DELAY - 1;
-          if (group_index == 143) begin
+          if (group_index == DONE_GROUP) begin
             response.cycle = cycle;
             response.words = expected_response();
             done_queue.push_back(response);
@@ -416,19 +416,20 @@ module correlator_tile_tb;
   end
 
   // ===========================================================================
-  // Response words: each word is selected twice in the 32 cycles after
-  // response_done and compared two cycles after its select
+  // Response words: each word is selected twice in the 2 x WORDS cycles
+  // after response_done and compared two cycles after its select
   // ===========================================================================
   int responses_compared = 0;
 
-  // Between reads, words are selected at random and checked while they must
-  // still hold the last response
+  // Between reads, words 0 to WORDS - 1 are selected at random and checked
+  // while they must still hold the last response. Selects above them give
+  // no word.
   always @(negedge clk) begin
     int step;
     int w;
 
     step = (read_plan.size() > 0) ? cycle + 1 - read_plan[0].cycle : -1;
-    w    = $urandom_range(0, 15);
+    w    = $urandom_range(0, WORDS - 1);
     if (step >= 0 && step < 2 * WORDS) begin
       response_select = 4'(step % WORDS);
     end else begin
@@ -452,9 +453,9 @@ module correlator_tile_tb;
     void'(hold_select_cycle.pop_front());
     w = hold_select_word.pop_front();
     holds_checked++;
-    if (response_data != held_words[136 * w +: 136])
+    if (response_data != held_words[WORD_BITS * w +: WORD_BITS])
       fail($sformatf("word %0d changed to %h before its next write, response %h", w, response_data,
-                     held_words[136 * w +: 136]));
+                     held_words[WORD_BITS * w +: WORD_BITS]));
   endfunction
 
   function automatic void check_words();
@@ -467,15 +468,15 @@ module correlator_tile_tb;
     if (step < 0)
       return;
     w = step % WORDS;
-    if (response_data != read_plan[0].words[136 * w +: 136])
+    if (response_data != read_plan[0].words[WORD_BITS * w +: WORD_BITS])
       fail($sformatf("response %0d word %0d is %h, reference %h", read_case[0], w, response_data,
-                     read_plan[0].words[136 * w +: 136]));
+                     read_plan[0].words[WORD_BITS * w +: WORD_BITS]));
     if (case_responses >= 0) begin
       if (read_case[0] >= case_responses)
         fail($sformatf("response %0d is beyond the case's %0d", read_case[0], case_responses));
-      else if (response_data != case_response[read_case[0]][136 * w +: 136])
+      else if (response_data != case_response[read_case[0]][WORD_BITS * w +: WORD_BITS])
         fail($sformatf("response %0d word %0d is %h, case %h", read_case[0], w, response_data,
-                       case_response[read_case[0]][136 * w +: 136]));
+                       case_response[read_case[0]][WORD_BITS * w +: WORD_BITS]));
     end
     if (step == 2 * WORDS - 1) begin
       void'(read_plan.pop_front());
@@ -562,7 +563,7 @@ module correlator_tile_tb;
     int cut [8];
     int rows;
 
-    cut = '{1, 31, 32, 100, 143, 144, 159, 200};
+    cut = '{1, 31, 32, 100, DONE_GROUP, DONE_GROUP + 1, 159, 200};
     foreach (cut[k])
       add_field(2, random_beam(SIGNAL_CHANNEL, 1.0), cut[k], 0);
     add_field(1, random_beam(SIGNAL_CHANNEL, 1.0), 1 << 30, 0);

@@ -14,12 +14,17 @@ package golay_reference_pkg;
   localparam int GOLAY        = 128;
   localparam int SUBFIELD     = 640;
   localparam int GROUPS       = 160;
-  localparam int TAPS         = 64;
-  localparam int WORDS        = 16;
+  localparam int TAPS         = 48;
+  localparam int WORDS        = TAPS / 4;
+  localparam int WORD_BITS    = 136;
   localparam int CHAINS       = 8;
-  localparam int SECTORS_MAX  = 16;
+  localparam int SECTORS_MAX  = 1024 / TAPS;
   localparam int REPEATS_MAX  = 32;
   localparam int RECORDS_MAX  = 8;
+
+  // Word w of segment s is written in group 32s + 32 + w, so the response is
+  // complete in group 32 * 4 + WORDS - 1 of its subfield
+  localparam int DONE_GROUP   = 32 * 4 + WORDS - 1;
 
   localparam logic [31:0] ID_VALUE = 32'h5043_4531;
 

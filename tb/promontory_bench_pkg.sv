@@ -237,30 +237,30 @@ package promontory_bench_pkg;
   // {R, Golay segment mask, Golay I, Golay Q, level I, level Q, level from,
   //  level to, spike, spike I, spike Q, second spike, its I, its Q,
   //  matched I, matched Q}
-  // The matched part takes the sign of the sum of all 64 tap windows under
+  // The matched part takes the sign of the sum of all W tap windows under
   // fixed tap signs, so that every tap is large. The rows put the leading one
   // of P on bits 0 to 31 and that of E - P on bits 0 to 36, and the test
   // checks this from the expected records. The rows were picked by hand from
   // a search over the specification's formulas, and any rows with that
   // property serve.
-  localparam int SNR_ROWS   = 37;
+  localparam int SNR_ROWS   = 38;
   localparam int SNR_FIELDS = 16;
 
   localparam int SNR_SECTORS [SNR_ROWS][SNR_FIELDS] = '{
-    '{   1,   31,    0,    2,    0,    0,  393,  489,  639,   -8,    8,  574,    2,   -2,    0,    0},
-    '{   1,   31,   -1,   -1,    0,    0,  499,  557,  150,    0,    0,  574,    4,    4,    0,    0},
-    '{   1,    0,    0,  -13,    0,    0,  596,  607,  560,    2,    0,    0,    0,    0,    0,    0},
-    '{   1,   15,    0,    0,    0,    0,  559,  617,  564,   -2,   -2,  574,    0,    0,    0,    0},
+    '{   1,   31,    0,    2,    0,    0,  393,  489,  639,   -8,    8,  558,    2,   -2,    0,    0},
+    '{   1,   31,   -1,   -1,    0,    0,  499,  557,  150,    0,    0,  558,    4,    4,    0,    0},
+    '{   1,    0,    0,  -13,    0,    0,  596,  607,  544,    2,    0,    0,    0,    0,    0,    0},
+    '{   1,   15,    0,    0,    0,    0,  559,  617,  548,   -2,   -2,  574,    0,    0,    0,    0},
     '{   1,   31,  120,    0,    0,    0,   61,  463,  158,    2,    0,  594,   -2,    0,    0,    0},
     '{   1,    2,    0,    0,    0,    0,  351,  639,   75,   -4,    0,    0,    8,   -8,    0,    0},
-    '{   1,   31,  120, -120,    0,    0,  629,  640,  145,   -2,   -2,  574,  -16,    0,    0,    0},
+    '{   1,   31,  120, -120,    0,    0,  629,  640,  145,   -2,   -2,  558,  -16,    0,    0,    0},
     '{   1,   31,  -50,  -50,    0,    0,  637,  638,  103,    8,    0,    0,   -2,    0,    0,    0},
     '{   1,    0,    0,    0,    0,    0,  243,  305,  339,    8,   -8,  574,    0,    0,    0,    0},
     '{   1,    0,    0,    0,   -1,    0,  388,  474,  176,   -2,    0,  543,    0,    0,    0,    0},
     '{   1,    4,    0,    0,    0,    0,  138,  594,  106,  -16,   16,  574,    4,    0,    0,    0},
-    '{   1,    4,    0,    0,   -4,   -4,  508,  527,  286,    8,   -8,    0,   16,   16,    0,    0},
-    '{   1,    3,    0,    0,   -4,    4,   29,  140,  139,   16,    0,  574,   -8,   -8,    0,    0},
-    '{   1,    4,    0,    0,    4,    0,  447,  529,  179,   -8,   -8,    0,   -8,    0,    0,    0},
+    '{   1,    4,    0,    0,   -4,   -4,  508,  527,  286,   10,   -8,    0,   16,   16,    0,    0},
+    '{   1,    3,    0,    0,   -4,    4,   45,  140,  139,   16,    0,  574,   -8,   -8,    0,    0},
+    '{   1,    4,    0,    0,    5,    0,  447,  529,  179,   -8,   -8,    0,   -8,    0,    0,    0},
     '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    1,    1},
     '{   1,    0,    0,   80,    1,    0,  143,  448,   52,  127,    0,  574,    0,    0,    0,    0},
     '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    2,    2},
@@ -271,11 +271,12 @@ package promontory_bench_pkg;
     '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   16,    0},
     '{   1,    2,  120,  120,    8,    0,  353,  505,  397,    0,    0,  574,    2,    0,    0,    0},
     '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   32,    0},
-    '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   25,   25},
+    '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   24,   24},
     '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   63,    0},
-    '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   49,   49},
+    '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   35,   35},
     '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,  126,    0},
-    '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   98,   98},
+    '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   72,   72},
+    '{   1,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,  110,  110},
     '{   4,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   38,   38},
     '{   4,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   54,   54},
     '{   4,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   76,   76},
@@ -283,11 +284,11 @@ package promontory_bench_pkg;
     '{   8,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   76,   76},
     '{   8,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,  108,  108},
     '{  16,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,   76,   76},
-    '{  16,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,  118,  118}
+    '{  16,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,    0,  118,  121}
   };
 
-  localparam logic [63:0] MATCHED_SIGNS_I = 64'h5A5A_5A5A_5A5A_5A5A;
-  localparam logic [63:0] MATCHED_SIGNS_Q = 64'h3C3C_3C3C_3C3C_3C3C;
+  localparam logic [TAPS-1:0] MATCHED_SIGNS_I = 48'h5A5A_5A5A_5A5A;
+  localparam logic [TAPS-1:0] MATCHED_SIGNS_Q = 48'h3C3C_3C3C_3C3C;
 
   // Chip that sample n of a subfield meets in the window of tap t, 0 outside
   function automatic int window_chip(int t, int n);
@@ -305,7 +306,7 @@ package promontory_bench_pkg;
   endfunction
 
   // Signs of the matched samples, 1 or -1
-  function automatic void matched_signs(input logic [63:0] tap_signs, ref int signs [SUBFIELD]);
+  function automatic void matched_signs(input logic [TAPS-1:0] tap_signs, ref int signs [SUBFIELD]);
     /* verilator no_inline_task */
     int sum;
 

@@ -50,7 +50,7 @@ module promontory_tb;
   real   hperiod_ns = 2.5;
   string test_name  = "workload";
   string case_name  = "";
-  string case_list  = "r1_gains,r1_noise,r2_stop,r2_next,r5_late_restart,r6_s1_r32,r8_zero,r9_few,saturate,near_saturation,case4_skew,missing,valid_gaps";
+  string case_list  = "r1_gains,r1_noise,r2_stop,r2_next,early_next,r5_late_restart,r6_s1_r32,r8_zero,r9_few,saturate,near_saturation,case4_skew,missing,valid_gaps";
   string domain     = "compute";
   int    seed       = 1;
   int    max_cycles = 400000;
@@ -382,7 +382,7 @@ module promontory_tb;
     bus_expect(CONTROL, 32'h1, '1, when);
     bus_expect(STATUS, 32'h0, '1, when);
     bus_expect(CHAIN_MASK, 32'hFF, '1, when);
-    bus_expect(SECTORS, 32'd16, '1, when);
+    bus_expect(SECTORS, 32'(SECTORS_MAX), '1, when);
     bus_expect(REPEATS, 32'd1, '1, when);
     bus_expect(THRESHOLD, 32'hFFFF_FFFF, '1, when);
     bus_expect(RESULT_COUNT, 32'h0, '1, when);
@@ -426,8 +426,8 @@ module promontory_tb;
   int           corr_groups     = 0;
   int           lags_checked    = 0;
   int           case_checked    = 0;
-  int           monitor_groups  = 16 * GROUPS;
-  int           monitor_sectors = 16;
+  int           monitor_groups  = SECTORS_MAX * GROUPS;
+  int           monitor_sectors = SECTORS_MAX;
   int           chain_groups    [CHAINS];
   int           last_valid_cycle [CHAINS];
   int           field_ends      [$];
@@ -533,7 +533,7 @@ module promontory_tb;
 
       // Field ends for the ranking figure
       if (sample_first[c]) begin
-        if (chain_groups[c] >= monitor_groups - GROUPS + 144 && chain_groups[c] < monitor_groups)
+        if (chain_groups[c] > monitor_groups - GROUPS + DONE_GROUP && chain_groups[c] < monitor_groups)
           field_ends.push_back(last_valid_cycle[c]);
         chain_groups[c] = 0;
         field_starts.push_back(cycle);
@@ -902,7 +902,7 @@ module promontory_tb;
     int rates [CHAINS];
 
     // The model's case with random gaps on every chain, the ranking unchanged
-    run_case((case_name == "") ? "r6_s16_r1" : case_name, 30, 100, 1'b0, 16);
+    run_case((case_name == "") ? "r6_s21_r1" : case_name, 30, 100, 1'b0, 16);
 
     // Each chain at its own valid rate, starts up to six rows apart
     rates = '{0, 30, 20, 40, 60, 75, 15, 50};
@@ -936,7 +936,7 @@ module promontory_tb;
   // ---------------------------------------------------------------------------
   task automatic test_backpressure();
     // The model's case under random result_ready
-    run_case((case_name == "") ? "r6_s16_r1" : case_name, 0, 35, 1'b0, 0);
+    run_case((case_name == "") ? "r6_s21_r1" : case_name, 0, 35, 1'b0, 0);
 
     // A stream held through a long stall, then taken at a low rate
     reset_both();
@@ -1030,23 +1030,23 @@ module promontory_tb;
     bus_write(STATUS, DROPPED);
     expect_flags(32'h0, "after clearing DROPPED");
 
-    // Starts in groups 144 to 159 of the last subfield come after the last
-    // response, so every chain has absorbed and drops them
+    // Starts from the group after the last response is complete to group
+    // 159 of the last subfield find every chain absorbed, so all are dropped
     configure(8'hFF, 2, 1, 32'd1_000_000);
     make_fields(8'hFF, 2, 1);
     expect_fields(8'hFF, 2, 1, 32'd1_000_000);
     clear_rows();
     for (int c = 0; c < CHAINS; c++) begin
-      row = 2 * GROUPS - 16 + 2 * c;
+      row = GROUPS + DONE_GROUP + 1 + c * (GROUPS - DONE_GROUP - 2) / (CHAINS - 1);
       void'(place_groups(c, 0, field_groups[c][0:row - 1], 0, 1'b0));
       void'(place_groups(c, row, field_samples(1, 1, random_beam(SIGNAL_CHANNEL, 2.0)), 0, 1'b0));
     end
     bus_sync();
     play_rows();
-    expect_beats(expected_beats, ranking_timeout(2), "field cut by starts in groups 144 to 159", 2);
+    expect_beats(expected_beats, ranking_timeout(2), "field cut by starts after its last response", 2);
     wait_cycles(300);
-    check_no_beats("starts in groups 144 to 159 of the last subfield");
-    expect_flags(DROPPED, "after starts in groups 144 to 159 of the last subfield");
+    check_no_beats("starts after the last response of the last subfield");
+    expect_flags(DROPPED, "after starts after the last response of the last subfield");
     clear_flags();
 
     // Writes during a field apply to the next field; starts outside the mask are ignored
@@ -1193,13 +1193,19 @@ module promontory_tb;
     void'(place_groups(1, 0, field_groups[1][0:99], 0, 1'b0));
     void'(place_groups(1, 100, restarted[0:229], 0, 1'b0));
     void'(place_groups(0, 330, field_samples(1, 1, random_beam(SIGNAL_CHANNEL, 2.0)), 0, 1'b0));
-    void'(place_groups(1, 335, interrupting, 0, 1'b0));
+    void'(place_groups(1, 335, interrupting[0:GROUPS + DONE_GROUP + 10], 0, 1'b0));
     field_groups[1] = restarted[0:GROUPS - 1];
     for (int g = 0; g < GROUPS; g++)
       field_groups[1].push_back(interrupting[g]);
     expect_fields(8'h03, 2, 1, 32'd1_000_000);
     bus_sync();
     play_rows();
+
+    // The field-end monitor takes the dropped start for a restart, so chain
+    // 1's end, the last group of the first subfield after it, is given here.
+    // The second subfield stops short of the monitor's count of a whole field
+    // but still gives a response, which the locked chain ignores.
+    field_ends.push_back(row_cycle[335 + GROUPS - 1]);
     expect_beats(expected_beats, ranking_timeout(2), "field with a start dropped on an absorbing chain", 2);
     expect_flags(RESTARTED | DROPPED, "after a start dropped on an absorbing chain");
     clear_flags();
@@ -1669,9 +1675,9 @@ module promontory_tb;
     bus_sync();
     start_rows(0, play_count);
     for (int k = 0; k < 4 * 4 - 1; k++) begin
-      if (play_next > GROUPS * k + 146 + 2 * (k % 5))
+      if (play_next > GROUPS * k + DONE_GROUP + 3 + 2 * (k % 5))
         continue;
-      wait (play_next >= GROUPS * k + 146 + 2 * (k % 5));
+      wait (play_next >= GROUPS * k + DONE_GROUP + 3 + 2 * (k % 5));
       @(negedge hclk);
       master.queue(single(sram_address(k % CHAINS, 5, 1), 1'b0, '0, 3'd2, 1'b1, ANY, 1'b0, '0, '1, 1'b0, ""));
       do
@@ -1746,16 +1752,16 @@ module promontory_tb;
     bus_write(SECTORS, 32'd1);
     bus_expect(SECTORS, 32'd1, '1, "after writing 1");
     bus_write(SECTORS, 32'd0, ERROR);
-    bus_write(SECTORS, 32'd17, ERROR);
+    bus_write(SECTORS, 32'(SECTORS_MAX + 1), ERROR);
     bus_write(SECTORS, 32'hFFFF_FFFF, ERROR);
     bus_write(SECTORS, 32'h0000_0021, ERROR);
     bus_write(SECTORS, 32'h0001_0002, ERROR);
-    bus_write(SECTORS, 32'h8000_0010, ERROR);
+    bus_write(SECTORS, 32'h8000_0000 + 32'(SECTORS_MAX), ERROR);
     bus_expect(SECTORS, 32'd1, '1, "after refused writes");
-    bus_write(SECTORS, 32'd16);
-    bus_expect(SECTORS, 32'd16, '1, "after writing 16");
-    bus_write(SECTORS, 32'd17, ERROR);
-    bus_expect(SECTORS, 32'd16, '1, "after a refused 17");
+    bus_write(SECTORS, 32'(SECTORS_MAX));
+    bus_expect(SECTORS, 32'(SECTORS_MAX), '1, $sformatf("after writing %0d", SECTORS_MAX));
+    bus_write(SECTORS, 32'(SECTORS_MAX + 1), ERROR);
+    bus_expect(SECTORS, 32'(SECTORS_MAX), '1, $sformatf("after a refused %0d", SECTORS_MAX + 1));
     bus_write(REPEATS, 32'd32);
     bus_expect(REPEATS, 32'd32, '1, "after writing 32");
     bus_write(REPEATS, 32'd0, ERROR);
@@ -1798,7 +1804,7 @@ module promontory_tb;
     bus_expect(ID, ID_VALUE, '1, "after refused writes");
     bus_expect(CONTROL, 32'h0, '1, "after refused writes");
     bus_expect(CHAIN_MASK, 32'h5A, '1, "after refused writes");
-    bus_expect(SECTORS, 32'd16, '1, "after refused writes");
+    bus_expect(SECTORS, 32'(SECTORS_MAX), '1, "after refused writes");
     bus_expect(REPEATS, 32'd1, '1, "after refused writes");
     bus_expect(RESULT_COUNT, 32'h0, '1, "after refused writes");
     bus_expect(FIELD_COUNT, 32'h0, '1, "after refused writes");
@@ -1816,7 +1822,7 @@ module promontory_tb;
 
     // Back-to-back reads of every register with BUSY cycles
     address  = '{ID, CONTROL, STATUS, CHAIN_MASK, SECTORS, REPEATS, THRESHOLD, RESULT_COUNT, FIELD_COUNT};
-    expected = '{ID_VALUE, 32'h0, 32'h0, 32'h5A, 32'd16, 32'd1, 32'h7777, 32'h0, 32'h0};
+    expected = '{ID_VALUE, 32'h0, 32'h0, 32'h5A, 32'(SECTORS_MAX), 32'd1, 32'h7777, 32'h0, 32'h0};
     bus_sequence(address, expected, '1, 50, "back-to-back register reads");
     bus_sync();
 
@@ -1827,9 +1833,9 @@ module promontory_tb;
     for (int k = 0; k < 24; k++) begin
       probe_chain[k]  = $urandom_range(0, 7);
       probe_sector[k] = $urandom_range(0, 1);
-      probe_tap[k]    = $urandom_range(0, 63);
+      probe_tap[k]    = $urandom_range(0, TAPS - 1);
       tap_history(field_groups[probe_chain[k]], probe_sector[k], 4, probe_tap[k], allowed);
-      bus_capture(sram_address(probe_chain[k], 16 * probe_sector[k] + probe_tap[k] / 4, probe_tap[k] % 4));
+      bus_capture(sram_address(probe_chain[k], WORDS * probe_sector[k] + probe_tap[k] / 4, probe_tap[k] % 4));
       bus_sync();
       probe_first[k] = probe_values.size();
       probe_values.push_back(master.captured_data[0]);
@@ -1840,7 +1846,7 @@ module promontory_tb;
     expected.delete();
     for (int c = 0; c < CHAINS; c++)
       for (int t = 0; t < 2 * TAPS; t += 13) begin
-        address.push_back(sram_address(c, 32 + 2 * t / 4, t % 4));
+        address.push_back(sram_address(c, 2 * WORDS + t / 4, t % 4));
         expected.push_back('0);
       end
     bus_sequence(address, expected, '0, 20, "SRAM sectors 2 and 3 before a field");
@@ -1853,7 +1859,7 @@ module promontory_tb;
     reads_during = 0;
     while (play_next < play_end) begin
       for (int k = 0; k < 24 && play_next < play_end; k++) begin
-        bus_capture(sram_address(probe_chain[k], 16 * probe_sector[k] + probe_tap[k] / 4, probe_tap[k] % 4));
+        bus_capture(sram_address(probe_chain[k], WORDS * probe_sector[k] + probe_tap[k] / 4, probe_tap[k] % 4));
         bus_sync();
         data  = master.captured_data[0];
         found = 1'b0;
@@ -1877,9 +1883,9 @@ module promontory_tb;
     bus_sync();
 
     // A read of each chain's SRAM while that chain is scanned waits and returns the stored value.
-    // Words 34 and 51 lie in sectors 2 and 3, which a field of two sectors never writes, and SRAM
-    // contents are undefined after power-up, so these words are read before the field and must
-    // read the same during its scan.
+    // Words 34 and 51 lie above sectors 0 and 1, which a field of two sectors never writes, and
+    // SRAM contents are undefined after power-up, so these words are read before the field and
+    // must read the same during its scan.
     for (int c = 0; c < CHAINS; c++) begin
       configure(8'hFF, 2, 1, 32'd2_000_000);
       prepare_fields(8'hFF, 8'hFF, 2, 1, 32'd2_000_000);
@@ -1955,8 +1961,8 @@ module promontory_tb;
     matched_signs(MATCHED_SIGNS_Q, signs_q);
     for (int r = 0; r < SNR_ROWS; r++)
       rows[r] = snr_groups(r, signs_i, signs_q);
-    first = '{0, 29, 33, 35};
-    count = '{29, 4, 2, 2};
+    first = '{0, 30, 34, 36};
+    count = '{30, 4, 2, 2};
     foreach (peak_bits[c]) begin
       peak_bits[c] = '0;
       rest_bits[c] = '0;

@@ -110,9 +110,9 @@ def test_first_arrival_and_strongest():
 # Records and ranking
 
 def test_record_packing():
-    candidate = {"peak": 0x89ABCDEF, "strongest": 63, "first": 5, "snr": -1,
-                 "energy": (1 << 38) - 1, "sector": 15, "chain": 7}
-    assert model.pack_record(6, candidate, True) == (0x07FFF17F89ABCDEF, 0xC001BBFFFFFFFFFF)
+    candidate = {"peak": 0x89ABCDEF, "strongest": 47, "first": 5, "snr": -1,
+                 "energy": (1 << 38) - 1, "sector": 20, "chain": 7}
+    assert model.pack_record(6, candidate, True) == (0x07FFF16F89ABCDEF, 0xC001BD3FFFFFFFFF)
     candidate = {"peak": 0, "strongest": 0, "first": 0, "snr": 0, "energy": 1000, "sector": 0, "chain": 2}
     assert model.pack_record(1, candidate, False) == (0, 0x40005000000003E8)
 
@@ -225,19 +225,68 @@ def test_corr_file_against_an_independent_correlation():
             assert (corr_i, corr_q) == (expected[n].real, expected[n].imag)
 
 
-def test_sram_file_against_an_independent_response():
-    samples, valid, first = decode_chain("r1_noise", 1)
+def independent_sums(folder, chain, sector, repeats, taps):
+    """Stored sums of the given taps of one sector, from the samples of the chain's first field."""
+    samples, valid, first = decode_chain(folder, chain)
     x = (samples[valid] * (1j ** -np.arange(4))).reshape(-1)
-    words = [int(line, 16) for line in read_hex(CASES / "r1_noise" / "sram.hex")]
     ga_matched = lambda n: np.dot(x[n - 127:n + 1], model.GA)
     gb_matched = lambda n: np.dot(x[n - 127:n + 1], model.GB)
-    for sector in range(3):
-        start = sector * 640
-        for tap in range(64):
+    sums = {}
+    for tap in taps:
+        total = 0j
+        for repetition in range(repeats):
+            start = (sector * repeats + repetition) * 640
             h = (ga_matched(start + 127 + tap) - gb_matched(start + 255 + tap)
                  + ga_matched(start + 383 + tap) + gb_matched(start + 511 + tap))
-            word = words[model.SRAM_WORDS + sector * 16 + tap // 4]
-            assert word >> 128 == 1
-            field = word >> (32 * (tap % 4))
-            assert signed(field, 16) == np.floor((h.real + 2) / 4)
-            assert signed(field >> 16, 16) == np.floor((h.imag + 2) / 4)
+            total += np.floor((h.real + 2) / 4) + 1j * np.floor((h.imag + 2) / 4)
+            total = np.clip(total.real, -32768, 32767) + 1j * np.clip(total.imag, -32768, 32767)
+        sums[tap] = total
+    return sums
+
+
+def check_sram_sums(folder, chain, sector, repeats, taps):
+    words = [int(line, 16) for line in read_hex(CASES / folder / "sram.hex")]
+    for tap, total in independent_sums(folder, chain, sector, repeats, taps).items():
+        word = words[chain * model.SRAM_WORDS + sector * model.RESPONSE_WORDS + tap // 4]
+        assert word >> 128 == 1
+        field = word >> (32 * (tap % 4))
+        assert (signed(field, 16), signed(field >> 16, 16)) == (total.real, total.imag)
+
+
+def test_sram_file_against_an_independent_response():
+    for sector in range(3):
+        check_sram_sums("r1_noise", 1, sector, 1, range(model.TAPS))
+
+
+# Corners of the response window
+
+def test_largest_s_reaches_word_251():
+    assert model.SECTORS_MAX == 21 and model.SECTORS_MAX * model.RESPONSE_WORDS == 252
+    params = [int(value, 16) for value in read_hex(CASES / "r6_s21_r1" / "params.hex")]
+    assert params[1] == model.SECTORS_MAX and params[3] == 0xFF
+    written = [int(line, 16) >> 128 for line in read_hex(CASES / "r6_s21_r1" / "sram.hex")]
+    for chain in range(model.CHAINS):
+        assert written[chain * model.SRAM_WORDS:(chain + 1) * model.SRAM_WORDS] == [1] * 252 + [0] * 4
+    check_sram_sums("r6_s21_r1", 7, 20, 1, range(model.TAPS - 4, model.TAPS))
+
+
+def test_ranking_of_168_candidates():
+    assert model.CHAINS * model.SECTORS_MAX == 168
+    assert model.SECTORS_MAX * model.TAPS + model.RANKING_MARGIN <= 2100
+    rng = np.random.default_rng(5)
+    candidates = [{"chain": chain, "sector": sector, "snr": int(rng.integers(-3, 3))}
+                  for chain in range(model.CHAINS) for sector in range(model.SECTORS_MAX)]
+    order = [(c["chain"], c["sector"]) for c in model.rank(candidates)]
+    best = max(c["snr"] for c in candidates)
+    expected = [(c["chain"], c["sector"]) for c in candidates if c["snr"] == best][:model.RANKED]
+    assert order == expected
+    records = [int(value, 16) for value in read_hex(CASES / "r6_s21_r1" / "records.hex")]
+    assert any(record >> 38 & 0x1F >= 16 for record in records[1::2])
+
+
+def test_next_field_right_after_the_last_response():
+    samples, valid, first = decode_chain("early_next", 0)
+    starts = np.flatnonzero(first & valid)
+    assert list(np.diff(starts)) == [3 * model.SUBFIELD_GROUPS + model.DONE_GROUP + 1]
+    assert model.DONE_GROUP == 4 * 32 + model.RESPONSE_WORDS - 1
+    check_sram_sums("early_next", 0, 1, 2, range(model.TAPS))

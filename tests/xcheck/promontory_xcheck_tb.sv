@@ -23,7 +23,7 @@ module promontory_xcheck_tb;
   // reset values
   localparam int  RESET_SETTLED    = 8;
 
-  // The field runs with the register reset values, S = 16 and R = 1
+  // The field runs with the register reset values, S = 21 and R = 1
   localparam int                FIELD_SUBFIELDS = SECTORS_MAX;
   localparam int                GAP_EVERY       = 50;
   localparam logic [CHAINS-1:0] JOINED          = 8'h0F;
