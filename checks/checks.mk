@@ -1,8 +1,8 @@
 # ===========================================================================
 # checks.mk : the project's own checks beside sign-off
 # ===========================================================================
-# The checks read the routed stage. CHECK_STAGE (a stage, or latest) and
-# CHECK_PARASITICS=estimate let them run on an earlier one, and the logs
+# The layout checks read the routed stage. CHECK_STAGE (a stage, or latest)
+# and CHECK_PARASITICS=estimate let them run on an earlier one, and the logs
 # say so.
 
 CHECK_OUT        := $(BUILD)/checks
@@ -22,7 +22,8 @@ check_log = set -o pipefail; mkdir -p $(CHECK_OUT); \
   $(1) 2>&1 | tee -a $(CHECK_OUT)/$(2).log | grep -E '^(FIGURE|MISS|NOTE|PASS|FAIL)'
 
 CHECK_TARGETS := checks-utilization checks-channels checks-vt-mix checks-clock-tree \
-                 checks-flat-timing checks-scan-shift checks-ir
+                 checks-flat-timing checks-scan-shift checks-ir checks-assertions \
+                 checks-assertion-mutants checks-status-flags checks-reset-overlap
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -84,3 +85,25 @@ checks-scan-shift:
 # ---------------------------------------------------------------------------
 checks-ir:
 	@$(call check_log,env $(CHECK_ENV) PYTHON_EXE=$(PYTHON_EXE) CHECK_SCRIPT=checks/ir_tiles.tcl $(CHECK_OPENROAD),ir_tiles)
+
+# ---------------------------------------------------------------------------
+# Assertions bound into the RTL, on copies of it under build/checks
+# ---------------------------------------------------------------------------
+# Every bench run of both levels with the assertions silent, the mutants that
+# no port shows each caught by its assertion, and the directed benches of the
+# STATUS flags and of overlapping resets
+ASSERTION_RUN = $(PYTHON_EXE) checks/assertions.py --out $(CHECK_OUT)/assertions --threads $(THREADS)
+
+checks-assertions:
+	@status=0; for level in $(CHECK_LEVELS); do \
+	  $(call check_log,$(ASSERTION_RUN) $$level,assertions_$$level) || status=1; \
+	done; exit $$status
+
+checks-assertion-mutants:
+	@$(call check_log,$(ASSERTION_RUN) mutants,assertion_mutants)
+
+checks-status-flags:
+	@$(call check_log,$(ASSERTION_RUN) flags,status_flags)
+
+checks-reset-overlap:
+	@$(call check_log,$(ASSERTION_RUN) resets,reset_overlap)

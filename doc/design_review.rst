@@ -136,15 +136,22 @@ and are not closed. Each is listed with its cause in the next table.
 =====  ==============================================================  ==============================================
 Gap    Finding                                                         State
 =====  ==============================================================  ==============================================
-G1     A flag that is set in the same cycle as a write clears it is    not tested, because the clearing write crosses
-       specified to stay set.                                          the clocks and its cycle cannot be seen at
-                                                                       the ports
+G1     A flag that is set in the same cycle as a write clears it is    covered: an assertion bound into
+       specified to stay set.                                          ``register_file`` requires a flag set by an
+                                                                       event to stay set through a clear in the
+                                                                       same cycle. A directed bench of that unit
+                                                                       meets the case in 2,800 cycles and passes
+                                                                       (section 5). The top bench runs never meet it
 G2     The top bench cannot see a tile write enable stuck at 1,        caught by the tile bench's hold check
        because it reads the response words before it matters.
 G3     The ``test_mode`` bypass branches of the reset synchronizers    covered only by the scan and four-state checks
        are not covered by the bench, which holds ``test_mode`` at 0.
-G4     A compute reset, an ``hresetn`` pulse and a second compute      not tested
-       reset within about two ``hclk`` cycles of each other.
+G4     A compute reset, an ``hresetn`` pulse and a second compute      covered: a directed bench of the top runs 144
+       reset within about two ``hclk`` cycles of each other.           such overlaps with register writes around
+                                                                       them. Every transfer ends, every register
+                                                                       then reads its reset value or a value written
+                                                                       after the last ``rst_n``, and a write and its
+                                                                       read back pass (section 5)
 G5     The rule for the window calls for W = 48 (31,899 cells in a     fixed: W is 48 (specification 1 and 9). The
        trial synthesis against 34,417 at W = 64), and W was 64.        change also corrected the top's scan
                                                                        sequencer, whose tap count wrapped at 64,
@@ -159,9 +166,9 @@ G8     The top's placement stage placed its pins again by edge only,   fixed: th
 G9     The top's clock tree reached about 1.2 ns of insertion,         tiles and SRAMs now hung at their targets;
        because the tiles and the clock gates form one macro tree.      registers still 672 to 1,057 ps (P13)
 G10    Mutants survived in the mutant runs of commits 0185135 (CI)     the saturation bound is now caught by the
-       and 7af90d3, and again on commit c7adde1: the lower saturation  review case ``near_saturation``, and the
-       bound of ``lane_accumulate`` with bit 8 inverted, an inverted   other three change no specified output
-       clock on one row gate of the tile's circular delay, a row gate  (section 4)
+       and 7af90d3, and again on commit c7adde1: the lower saturation  review case ``near_saturation``. The other
+       bound of ``lane_accumulate`` with bit 8 inverted, an inverted   three change no specified output and are
+       clock on one row gate of the tile's circular delay, a row gate  caught by bound assertions (sections 4 and 5)
        enable of that delay that ignores the valid (control), and a
        tile write enable that ignores the valid (top only).
 G11    From an all-ones start the result sink of the top bench took    fixed: the sink records nothing before the
@@ -172,11 +179,13 @@ G11    From an all-ones start the result sink of the top bench took    fixed: th
        is scanned.                                                     (``+verilator+rand+reset+1``), all zeros, the
                                                                        default start and random starts with seeds 1
                                                                        to 3
-G12    The arbiter clears its read word when a first-repetition        open: argued from the RTL (a store is made
-       store starts, in place of a mask in front of the adders. This   only while a field is absorbed, and a field's
-       holds only if no scan read lands during such a store.           first store comes at least 140 cycles after
-                                                                       any scan or abort), neither proved nor
-                                                                       asserted
+G12    The arbiter clears its read word when a first-repetition        asserted, not proved: an assertion bound into
+       store starts, in place of a mask in front of the adders. This   ``chain_unit`` fails when an SRAM word lands,
+       holds only if no scan read lands during such a store.           or the read word is not zero, during a
+                                                                       first-repetition store. It stays silent in
+                                                                       every top bench run, with 2,632 first stores
+                                                                       and a scan read 1 cycle after one ends
+                                                                       (section 5)
 G13    The port budgets count from the register at the tree's mean     open: the miss of P24 (-76.8 ps) comes from
        arrival, but the tree balances each clock gate's branch on its  it, and a load enable in the RTL in place of
        own, so a gate with few registers is clocked early: the result  the gate missed by more (P27,
@@ -199,31 +208,122 @@ table with the test that now catches each, or the reason why none can.
 | (top, chain 6, lane 2).                | changes the SRAM word and E and P in the | records of chains 0 to 7     |
 |                                        | record.                                  | differ.                      |
 +----------------------------------------+------------------------------------------+------------------------------+
-| ``clock_gate`` in the tile's circular  | None in function. The row is written at  | none. It shows only with     |
+| ``clock_gate`` in the tile's circular  | None in function. The row is written at  | no port. It shows only with  |
 | delay, ``CLK`` of row 5 of level 6     | the falling edge with the data of the    | ``scan_en`` at 1, and a run  |
 | inverted (tile).                       | same cycle, and a row is never read in   | with it could not pass on    |
-|                                        | the cycle in which it is written.        | the scanned netlists.        |
+|                                        | the cycle in which it is written.        | the scanned netlists. The    |
+|                                        |                                          | bound assertion              |
+|                                        |                                          | ``row clock edge`` fires in  |
+|                                        |                                          | the tile bench's first run   |
+|                                        |                                          | (section 5).                 |
 +----------------------------------------+------------------------------------------+------------------------------+
-| ``circular_delay`` line 42, the        | Row 15 is also written in idle cycles    | none. The lag is             |
+| ``circular_delay`` line 42, the        | Row 15 is also written in idle cycles    | no port. The lag is          |
 | ``load`` term of the row 15 gate       | while the pointer rests on it, and the   | unspecified (specification   |
-| enable of level 7 stuck at 1 (tile,    | next valid group overwrites it before it | 2.4).                        |
-| control).                              | is read. Only a compute reset in such an |                              |
-|                                        | idle cycle changes one later lag, whose  |                              |
-|                                        | window reaches back before the reset.    |                              |
+| enable of level 7 stuck at 1 (tile,    | next valid group overwrites it before it | 2.4). The bound assertion    |
+| control).                              | is read. Only a compute reset in such an | ``row clock enable`` fires   |
+|                                        | idle cycle changes one later lag, whose  | in tile bench +test=case     |
+|                                        | window reaches back before the reset.    | +case=tile_gaps (section 5). |
 +----------------------------------------+------------------------------------------+------------------------------+
 | ``response_control`` line 76, the      | Response words change in idle cycles     | tile bench +test=gaps        |
 | valid, first and started terms of      | before a write group and at a restart,   | +seed=2 and +test=case       |
 | ``write`` stuck at 1 (top, tile 1).    | never in the 24 cycles after             | +case=tile_workload +gaps=30 |
 |                                        | ``response_done`` in which the top reads | +seed=3 (hold check). No top |
-|                                        | them (G2).                               | output changes.              |
+|                                        | them (G2).                               | output changes. With the     |
+|                                        |                                          | valid term stuck in tile 1,  |
+|                                        |                                          | the bound assertion          |
+|                                        |                                          | ``response write`` fires in  |
+|                                        |                                          | top bench +test=gaps         |
+|                                        |                                          | (section 5).                 |
 +----------------------------------------+------------------------------------------+------------------------------+
 
 The two circular-delay mutants can be seen only inside the tile, in the row
 clocks, and the sign-off bench rules do not let a testbench reach inside
-``dut``. The mutant runs also simulate the tile flattened, where no bound
-assertion on ``circular_delay`` would find its module.
+``dut``. The sign-off mutant runs also simulate the RTL flattened and
+without assertions, so they still count these three as survivors. The
+project's own check catches each of them with an assertion bound into
+``circular_delay`` or ``response_control`` (section 5).
 
 With ``near_saturation`` in the review run, the top's mutant run catches 29
 of 30 mutants and 20 of 20 control mutants (28 of 30 before), and the tile's
 catches 29 of 30 and 19 of 20, unchanged. The top's bench runs take 27.7 s
 of simulation together, against 23.3 s before.
+
+5. Assertion checks
+===================
+
+The gaps and mutants that no port shows are covered by assertions bound
+into the RTL and by two directed benches. The bind files in
+``checks/assertions`` and the benches in ``checks/benches`` are read only by
+``checks/assertions.py``. It copies the RTL to its output folder, applies a
+mutant there with sed where the check calls for one, and builds and runs
+under Verilator with the kit's cell models. The RTL that synthesis and
+sign-off read carries no assertion. A check fails when Verilator or the
+cell models are missing, when a build fails, and when a run crashes, runs
+past its time limit or ends without ``BENCH PASS``. The assertions are
+listed in the next table.
+
+==========================================  ======================  ==========================================
+Assertion                                   Bound into              Rule
+==========================================  ======================  ==========================================
+``flag set``, ``flag clear``                ``register_file``       A flag set by an event stays set through a
+                                                                    clear in the same cycle, and a clear alone
+                                                                    clears it (G1).
+``first store read``, ``first store word``  ``chain_unit``          No SRAM word lands, and the arbiter's read
+                                                                    word stays zero, during a first-repetition
+                                                                    store (G12).
+``row clock edge``                          ``circular_delay``      A row clock rises only while ``clk`` is
+                                                                    high.
+``row clock enable``                        ``circular_delay``      A row clock rises only when ``load``
+                                                                    selects that row.
+``response write``                          ``response_control``    A response word is written only in a valid
+                                                                    group.
+==========================================  ======================  ==========================================
+
+The directed bench of ``register_file`` (``register_file_flags_tb``) sets
+and clears every combination of the four flags in one cycle, from every
+flag state, and reads ``STATUS`` after each. The directed bench of the top
+(``reset_overlap_tb``) drops ``rst_n`` for 2 or 5 ``clk`` cycles, 0 to 14
+cycles after the address phase of the first of twelve transfers (writes of
+``CHAIN_MASK`` and ``THRESHOLD``, each with its own value, and reads of
+``ID``). A one-cycle ``hresetn`` pulse starts at the first falling edge of
+``hclk`` 0 to 4 ``clk`` cycles later, and a second ``rst_n`` of two cycles
+0 to 4 ``clk`` cycles after the pulse starts. From the 16th ``hclk`` cycle
+after the last release the bench reads every register, and then writes and
+reads back ``CHAIN_MASK``.
+
+The checks are make targets of ``checks/checks.mk``. They were run on
+commit f4bda52 (W = 48) with ``BUILD`` outside the checkout and
+``THREADS=2``. Each was also run once on a bad input, given by the
+``--patch`` or ``--without-mutant`` option of ``checks/assertions.py``, to see
+it fail. The results are given in the next table.
+
+============================  ==============================================  ==============================================
+Make target                   Result                                          Seen to fail on
+============================  ==============================================  ==============================================
+``checks-assertions``         PASS. Every run of both benches passes with no  The row 15 load mutant as a patch: 3 tile runs
+                              assertion fired. The tile runs check 31,832     fail on ``row clock enable``. The store's busy
+                              row clock edges. The top runs make 2,632 first  ending 8 steps early: 7 top runs fail on
+                              stores, and the nearest scan reads come 1       ``first store read``, and the workload run on
+                              cycle after one ends and 184 cycles before one  its records.
+                              starts. The top runs take 33.1 s of
+                              simulation.
+``checks-assertion-mutants``  PASS. ``row clock edge`` fires in +test=case    ``--without-mutant``: no assertion fires in
+                              +case=tile_workload, ``row clock enable`` in    any run, 3 misses.
+                              +test=case +case=tile_gaps, and
+                              ``response write`` in +test=gaps.
+``checks-status-flags``       PASS. 4,096 cases, 2,800 of them with an event  A clear that wins over the event: ``flag set``
+                              and a clear of one flag in the same cycle.      fires at 131 ns.
+``checks-reset-overlap``      PASS. 144 overlaps. Of the transfers around     The bus half no longer refusing a waiting
+                              them 1,435 ended OKAY, 149 ERROR and 144 were   transfer while the compute domain is in reset:
+                              cut by ``hresetn``, and none waited more than   the transfer gets no response.
+                              6 ``hclk`` cycles.
+============================  ==============================================  ==============================================
+
+With Verilator off the path a check reports ``missing tool verilator`` and
+fails, and a simulator killed by SIGSEGV fails its run. Single weakenings of
+the reset handshake (a hold raised before the previous seen flag has
+fallen, a hold released without the seen flag, an acknowledge cleared by
+the compute reset) still pass the overlap bench, because the other
+conditions of the handshake cover each of them. The top-level checks take
+three to five minutes each, most of it in the Verilator build, and are not
+part of CI.
