@@ -699,3 +699,44 @@ The clock check states no bound on skew and passes on figures alone. The
 top's tree is far from the tile's 41.8 ps: the gated branches and the
 delay buffers of the balancing spread its registers over 385 ps of
 arrival, OCV included.
+
+E4 looked for the cause of P38's remaining overflow: 2,486, of which
+2,151 on M7 and 279 on M5, all over tiles 2 to 7 and most of it in a band
+across each tile's middle height. 1,470 of the overflowing gcells report
+a vertical capacity of 0 at every x, not only under the top's M7 straps.
+The global router handles a master of class BLOCK on its own. Where the
+block's highest obstructed layer (M6) lies just under the top routing
+layer (M7), it copies every M6 obstruction onto M7, and every layer also
+gets the overlap of the obstructions above and below it, so M5 takes the
+places where the tile's M4 and M6 wires overlap (1,423 a tile). Each
+shape is then widened by the layer's largest spacing (0.072 um). The
+tile's M6 obstructions are its own M6 signal wires, 142 rectangles at
+tile y 30 to 41 um and 45 to 50 um, which is the band. A horizontal M6
+wire copied onto vertical M7 closes every M7 track across it::
+
+  u_tile7, gcell (278.73, 258.21)  capacity:0 usage:1
+  tile M6 rectangle (97.619 39.921 101.941 40.864), at top (277.763 258.081)
+
+Every one of P38's 1,843 zero-capacity gcells lies over such an M6
+rectangle. The trials in the next table ran the flow's global route
+stage on copies of P38's tree at 2 threads, each in 3 to 4 minutes, with
+timing on the global routes' parasitics.
+
+============================================  =====  ====  ===  =====  =====  ==========  ===================  ==================
+Trial                                         M4     M5    M6   M7     Total  Wire (um)   Setup SS WNS / TNS   Hold FF WNS / TNS
+============================================  =====  ====  ===  =====  =====  ==========  ===================  ==================
+P38 as built                                  31     279   25   2,151  2,486  1,006,100   -115.6 / -22.43 ns   -38.9 / -17.00 ns
+top layer M8, M8 without capacity             2      20    6    71     99     977,462     -65.2 / -17.23 ns    -44.1 / -2.06 ns
+tile read as a standard cell                  0      0     0    0      0      949,250     -64.4 / -14.77 ns    -25.4 / -0.51 ns
+the same, M5 to M7 derated by 0.25            0      0     0    0      0      955,980     -58.4 / -14.72 ns    -27.7 / -0.52 ns
+============================================  =====  ====  ===  =====  =====  ==========  ===================  ==================
+
+The top's global route now marks the tile's master as a core cell for the
+router's own calls and restores it to a block afterwards, so that each
+obstruction of the abstract closes its own layer only. The stage's
+database and the detailed router still see the block with all 12,148 of
+its obstruction boxes. The readout nets' guides shrank from 72,651 to
+58,745 um, mostly in detours over the tiles on M6 (5,345 to 1,424 um).
+With no overflow left, the repairs on the global routes (setup, hold and
+electrical) run again in the top's flow. No detailed route was run on
+these trials.

@@ -116,38 +116,36 @@ foreach tile [macro_insts $tile_master] {
 # ---------------------------------------------------------------------------
 # SRAM strip
 # ---------------------------------------------------------------------------
-# Each column's four SRAMs form two pairs, each mirrored pair facing its
-# pins across a channel that holds the two chain units, and the pairs stand
-# back to back. The west group starts at the west column's edge and the east
-# group ends at the east column's edge, which leaves the middle of the strip
-# to the shared engine under the north pins. Each group holds chains c, c+2
-# | c+4, c+6 of its column from west to east.
-set group_width [expr {4 * $sram_width + 2 * $pair_channel + $pair_gap}]
-set group_x [list [tile_x 0] [expr {[tile_x 1] + $tile_width - $group_width}]]
+# Every SRAM stands alone with its chain units in a column beside its pins:
+# the west column's chains 0, 2, 4 and 6 from the west edge, mirrored so
+# that their pins face east, and the east column's chains 1, 3, 5 and 7,
+# whose pins face west, ending at the east edge. The two columns that face
+# the middle of the strip meet there, with the shared engine between them,
+# under the north pins. The logic columns share the strip's width left by
+# the SRAMs, the middle taking the share of strip_middle_columns.
+set logic_column [expr {([tile_x 1] + $tile_width - [tile_x 0] - 8 * $sram_width) \
+  / (6 + $strip_middle_columns)}]
+set strip_middle [expr {$strip_middle_columns * $logic_column}]
+utl::info FLW 12 [format "Strip: SRAM columns of %.3f um, middle %.3f um" $logic_column $strip_middle]
 
 foreach sram [macro_insts $sram_master] {
   if {![regexp {g_chain\\?\[([0-7])\\?\]} [$sram getName] -> chain]} {
     error "floorplan: SRAM [$sram getName] belongs to no chain"
   }
-  set column   [expr {$chain % 2}]
-  set slot     [expr {$chain / 2}]
-  set pair     [expr {$slot / 2}]
-  set right    [expr {$slot % 2}]
-  set x [expr {[lindex $group_x $column] + $pair * (2 * $sram_width + $pair_channel + $pair_gap)}]
-  if {$right} {
-    set x [expr {$x + $sram_width + $pair_channel}]
-    set orientation R0
-  } else {
+  set slot [expr {$chain / 2}]
+  if {$chain % 2 == 0} {
+    set x [expr {[tile_x 0] + $slot * ($sram_width + $logic_column)}]
     set orientation MY
+  } else {
+    set x [expr {[tile_x 1] + $tile_width - (4 - $slot) * $sram_width - (3 - $slot) * $logic_column}]
+    set orientation R0
   }
   place_at $sram [snap $x $site_width] $sram_bottom $orientation
 }
 
-# Rows stop short of every macro, and each row gets its taps. The slivers
-# between the backs of two SRAM pairs are too narrow for cells and lose
-# their rows.
+# Rows stop short of every macro, and each row gets its taps
 lassign $macro_halo halo_x halo_y
-tapcell -distance 25 -row_min_width [expr {$pair_gap + 0.1}] \
+tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_$synth_vt \
   -endcap_master  TAPCELL_ASAP7_75t_$synth_vt \
   -halo_width_x $halo_x -halo_width_y $halo_y

@@ -87,8 +87,11 @@ set south_margin      3.24
 set column_inset      4.00
 set column_channel    8.64
 set row_channel       4.32
-set pair_channel      21.60
-set pair_gap          2.16
+# The middle of the strip holds two chains' units and the shared engine,
+# about three chains' area. With the SRAMs in back-to-back pairs, the
+# statistics engines crowded into the middle at 51% to 59% of the free area
+# while the pair channels held the rest (P38).
+set strip_middle_columns 3
 # A band of rows under the SRAMs across the whole strip. Without it the
 # strip's logic filled 60% to 71% of the free area at its centre, where
 # the detailed router left 14,191 of its 16,410 violations (P31). The band
@@ -119,11 +122,16 @@ set scan_domains      {clk 12 hclk 1}
 # column channel. With 4.856 um between the rails, VSS in the west inset
 # was fed along a single M5 strap at the die's edge, and a spread load read
 # 2.37% of drop there on P31's layout.
+# M8 pairs stand at half the M9 pitch, because M8 carries each bump's
+# current sideways to the rail's columns that have no bump. At the M9 pitch
+# the west inset took its VSS over 37 um of M8 from the first VSS bump
+# column, 11 of the 16.5 mV (2.352%) that the own check read on P37. With
+# the pitch halved, P37's layout read 1.636% on VSS and 1.203% on VDD.
 set grid_straps {
   M5 {0.120 0.072  5.40 0.300}
   M6 {0.288 0.096  5.40 0.513}
   M7 {0.544 0.600 10.80 2.000}
-  M8 {1.600 1.600 25.00 14.130}
+  M8 {1.600 1.600 12.50 1.630}
   M9 {1.600 1.600 25.00 14.130}
 }
 set sram_straps {
@@ -144,10 +152,14 @@ set bump_points       {-6.0 -2.0 2.0 6.0}
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-# The strip's logic spreads into the band at a lower density, and the
-# timing-driven pass also inflates cells where the estimated routing
-# demand is high.
-set place_density     0.55
+# The top's cells fill about 31% of the core outside the macros at
+# placement and 34% once routed, and the placer packs them up to its target
+# density where their nets pull. At 0.55 the strip's middle ran at 50% to
+# 59% while its west end stayed nearly empty (P38); at 0.42 every column of
+# the strip holds 32% to 46% (a trial on P38's netlist with the strip's
+# present SRAM columns). The timing-driven pass also inflates cells where
+# the estimated routing demand is high.
+set place_density     0.42
 if {[llength [info commands ::global_placement]]
     && ![llength [info commands ::flow_global_placement]]} {
   rename ::global_placement ::flow_global_placement
@@ -175,13 +187,12 @@ set hold_margin       5
 # Routing
 # ---------------------------------------------------------------------------
 set route_vts         {R L}
-set route_repair       0
-set route_setup_repair 0
+set route_repair       1
+set route_setup_repair 1
 set layer_adjustment  0.25
-# The detailed router runs its first iteration only, which took 2 h 21 min
-# at 12 threads on P26's routes (P28), so that the route ends within a
-# working session, with what is left reported as DRC.
-set route_iterations  0
+# The detailed router runs to its own end. Capped at its first iteration,
+# it left 15,320 violations (P37) and 14,909 (P38) for sign-off to find.
+set route_iterations  64
 # Five rounds of overflow removal. Thirty left less overflow but pushed
 # nets into detours round the tiles: setup on the global routes' parasitics
 # read -947.2 ps after thirty rounds (P26) and -232.5 ps after five (P31).
@@ -202,22 +213,17 @@ set tile_blocked_inset  0.6
 # hold repair, that repair began at 2,187 misses down to -107.0 ps and had
 # not ended after 40 minutes (P18).
 #
-# With the tile's shapes as its abstract, the first pass leaves about
-# 24,600 of overflow and five rounds 7,462, most of it on M5 and M7 over
-# tile rows 2 and 3 of the east column. Thirty rounds with M5 to M7 derated
-# by 0.10 in place of 0.25 left 165 (P19), since those layers carry little
-# but the traffic over the tiles (runs/top_route.rst). The global routes
-# end after their rounds with what is left, which the detailed router must
-# resolve. With overflow left the router drops one
-# clock net's spacing rule at a time and starts its rounds again, so the
-# tree's rules are dropped beforehand.
+# The global router reads M5 to M7 derated by 0.10 in place of 0.25,
+# since those layers carry little but the traffic over the tiles (P19,
+# runs/top_route.rst). With overflow left the router drops one clock net's
+# spacing rule at a time and starts its rounds again, so the tree's rules
+# are dropped beforehand.
 #
-# The repairs on the global routes are left out (route_repair 0), and the
-# top keeps those of its clock tree stage and the design repair below.
-# While overflow is left, each net a repair changes is rerouted through the
-# router's overflow count over the whole grid: P21's repair_design had not
-# ended its first pass after 32 minutes, and P25's was as slow with the
-# rounds set to none after the first route (runs/top_route.rst).
+# The overflow that P19 to P38 ended with came from the router's reading
+# of a block's obstructions, and the repairs on the global routes were left
+# out while it stood, since each net a repair changed was rerouted through
+# the overflow count of the whole grid (P21, P25). With the tile read as a
+# standard cell the routes end without overflow, and the repairs run.
 proc before_global_route {} {
   block_tile_layers
   dict for {layer adjustment} $::upper_adjustment {
@@ -237,8 +243,21 @@ proc before_global_route {} {
   }
   if {![llength [info commands ::flow_global_route]]} {
     rename ::global_route ::flow_global_route
+    # The router reads the tile as a standard cell, so that each obstruction
+    # of its abstract closes only its own layer. For a block it copies every
+    # M6 obstruction onto M7, the top layer, and the overlaps of M4 and M6
+    # onto M5, which closed both layers across each of the tile's M6 wires:
+    # 1,843 of the 1,876 overflowing gcells of P38.
     proc ::global_route {args} {
-      ::flow_global_route {*}$args -allow_congestion -congestion_iterations $::route_rounds
+      set master [[ord::get_db] findMaster $::tile_master]
+      $master setType CORE
+      set failed [catch {
+        ::flow_global_route {*}$args -allow_congestion -congestion_iterations $::route_rounds
+      } message options]
+      $master setType BLOCK
+      if {$failed} {
+        return -options $options $message
+      }
     }
   }
 }
