@@ -15,7 +15,11 @@ budgets across the partition boundary and the corners, the clock and power
 plans, and the design's own hazards. Only faults shown by a failing case
 were kept, and each was then fixed in the specification. Cases R1 to R13
 come from that review and C1 to C5 from a second reading of the
-architecture. Bench runs are named by their plusargs and belong to the
+architecture. Cases W1 and W2 come from the review of the change of the
+response window from 64 to 48 taps, which worked sector addresses, the
+ranking of 168 candidates, the 12-word readout against the next subfield,
+and the record and register fields through the RTL, the model and both
+benches. Bench runs are named by their plusargs and belong to the
 top-level testbench unless the tile bench is named. Flow runs are named by
 their level and stage.
 
@@ -36,10 +40,10 @@ each.
 |       | -60 and 40, the weakest was often      |           |                                          |                              |
 |       | ranked first.                          |           |                                          |                              |
 +-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
-| R2    | Under that sum the last response       | serious   | Removed with R1. The last response       | +test=review,                |
-|       | needed 16 valid groups after the       |           | completes at group 139 of the last       | +test=fields,                |
-|       | field. With ``sample_valid`` low after |           | subfield, and the ranking time counts    | +test=workload               |
-|       | the field, or a new start within 16    |           | from the field's last sample.            |                              |
+| R2    | Under that sum the last response       | serious   | Removed with R1. The last response       | +test=review, +test=fields,  |
+|       | needed 16 valid groups after the       |           | completes at group 139 of the last       | +test=workload               |
+|       | field. With ``sample_valid`` low after |           | subfield, and the ranking time counts    |                              |
+|       | the field, or a new start within 16    |           | from that group (W1).                    |                              |
 |       | groups, the ranking never began or the |           |                                          |                              |
 |       | finished field was lost.               |           |                                          |                              |
 +-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
@@ -126,6 +130,60 @@ each.
 |       | the chain mask and the threshold take  |           | later writes apply to the next field     |                              |
 |       | effect was not stated.                 |           | (specification 4.3, rule 1).             |                              |
 +-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
+| W1    | A field whose next ``sample_first``    | minor     | Fixed in the specification. The ranking  | +test=review, case           |
+|       | comes in group 140 of its last         |           | time counts from group 139 of the last   | ``early_next_all``: 160      |
+|       | subfield on every chain ends with      |           | subfield, where the last response is     | cycles against 176, passes   |
+|       | group 139. Its first beat came S*W +   |           | complete and which every ranked field    | (failed against S*W + 60     |
+|       | 64 cycles after that group (160 at S = |           | has. It is at most S*W + 80, which the   | counted from the field's     |
+|       | 2, 1,072 at S = 21), against the S*W + |           | engine's steps meet for W from 48 to 64  | last group)                  |
+|       | 60 stated from the field's last group. |           | (specification 4.5, interface 5.3). The  |                              |
+|       | At W = 64 the same case took S*W + 72. |           | model and the bench measure from group   |                              |
+|       | The engine starts from the last        |           | 139. The bound of 2,100 was met either   |                              |
+|       | response, 20 groups before group 159,  |           | way.                                     |                              |
+|       | so only a field whose next start comes |           |                                          |                              |
+|       | in groups 140 to 143 exceeded the      |           |                                          |                              |
+|       | figure.                                |           |                                          |                              |
++-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
+| W2    | A ``response_done`` one group early    | minor     | Case ``restart_at_done``. Chain 0        | +test=review, case           |
+|       | (group 138) passed every top-level     |           | restarts on group 139 of its last        | ``restart_at_done``: passes; |
+|       | run, because the top reads word 11     |           | subfield and ranks its new field, and    | tile bench +test=fields:     |
+|       | long after it is written, and no top   |           | chain 2 drops a start on group 140. The  | passes                       |
+|       | case started a field on group 139 of a |           | tile bench already checks the pulse's    |                              |
+|       | last subfield. Such a start must       |           | group.                                   |                              |
+|       | restart the chain, while a start on    |           |                                          |                              |
+|       | group 140 is dropped.                  |           |                                          |                              |
++-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
+
+The areas of the window change in which no fault was found are given in the
+next table, with the cases that cover them.
+
+=========================================  ==================================================
+Area                                       Cases and how they were worked
+=========================================  ==================================================
+SRAM addresses                             sector*12 + word in the accumulation and sector*12
+                                           + tap div 4 in the scan are formed at 32 bits
+                                           before the cut to 8, so sector 20 ends at word
+                                           251. +test=ahb reads words 252 to 255 of every
+                                           chain before and after two fields of 21 sectors,
+                                           and sectors 0 to 19 through their scans.
+S = 21 end to end                          cases ``workload``, ``r6_s21_r1`` and
+                                           ``ties_s21``, records and SRAM words against the
+                                           model
+Ranking of 168 candidates                  case ``ties_s21``: equal SNRs on sectors 3, 16, 17
+                                           and 20 of chains 1, 5 and 7, SNR 0 on four sectors
+                                           of which the eighth record cuts one, and strongest
+                                           and first-arrival taps at 47. A sorter key with
+                                           four sector bits fails it.
+Ranking time                               the workload measures 1,072 cycles at S = 21 from
+                                           group 139 (S*W + 64). With the scan sequencer's
+                                           old wrap at 63 the workload fails.
+Readout against the next subfield          the tile captures word 11 in step 24, 28 cycles
+                                           after an even chain's pulse, and a start in group
+                                           140 rewrites it 44 cycles after the pulse (cases
+                                           ``early_next`` and ``early_next_all``)
+Range and reset of ``SECTORS``             reset value 21, and writes of 0, 22, all ones and
+                                           21 with bit 31 set are refused (+test=ahb)
+=========================================  ==================================================
 
 3. Known gaps
 =============

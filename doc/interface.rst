@@ -221,12 +221,13 @@ the smaller of 8 and S times the number of joined chains. Records leave in
 rank order, rank 0 first, and the order of specification 2.9 decides the
 ranks. Bit 63 of beat 1 marks the last record.
 
-The first beat is valid at most S x W + 60 cycles after the last group of
-the field's last subfield is at the west port, on the chain that finished
-last (specification 4.5). That is 1,068 cycles at S = 21, with 168
-candidates from eight chains, against the specification's bound of 2,100
-cycles. The records are in the record window (section 6.4) before the first
-beat is valid.
+The first beat is valid at most S x W + 80 cycles after group 139 of the
+field's last subfield is at the west port, on the chain whose last response
+is complete last (specification 4.5). The count starts there even when a
+``sample_first`` in groups 140 to 159 cuts that subfield. The figure is
+1,088 cycles at S = 21, with 168 candidates from eight chains, against the
+specification's bound of 2,100 cycles. The records are in the record window
+(section 6.4) before the first beat is valid.
 
 6. AHB-Lite slave
 =================

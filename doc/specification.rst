@@ -433,12 +433,36 @@ above S are never written by a field and keep their contents.
 
 The statistics engines of all joined chains read sector s = 0 to S-1 in
 step, one tap per cycle, and pass each (chain, sector) candidate to the
-sorter. The ranking cycle count is measured from the cycle in which the
-last group of the field's last subfield is at the west port (on the chain
-that finished last) to the cycle in which the first result beat is valid.
-The scan takes S*W cycles, at most 1,008 at S = 21, and the sorter takes
-up to 168 candidates (8 chains of 21 sectors). The ranking cycle count is
-at most S*W + 60 cycles, 1,068 at S = 21, against the bound of 2,100.
+sorter. The scan takes S*W cycles, at most 1,008 at S = 21, and the sorter
+takes up to 168 candidates (8 chains of 21 sectors).
+
+The ranking cycle count is measured from the cycle in which group 139 of
+the field's last subfield is at the west port, on the chain whose last
+response is complete last, to the cycle in which the first result beat is
+valid. The engine starts from that response, and every ranked field has
+it. The field's last group is not used, because a ``sample_first`` in
+groups 140 to 159 cuts the last subfield and the field then ends with any
+of groups 139 to 159 (section 4.3). The steps that follow group 139 are
+given in the next table.
+
+================================================  ==============
+Step                                              Cycles at most
+================================================  ==============
+``response_done`` leaves the tile (section 4.3)   11
+last accumulation written (section 4.4)           32
+SCANNING entered and sector 0 started             2
+scan of S sectors, one tap a cycle                S*W
+statistics pipeline after the last tap            13
+last sector's candidates sorted, one a cycle      9
+first result beat registered                      1
+================================================  ==============
+
+The steps add to S*W + 68. In the RTL the last accumulation is written 28
+cycles after the pulse, so the first beat is valid S*W + 64 cycles after
+group 139, 1,072 at S = 21. Each further response word adds two cycles to
+the accumulation, so at W = 64, where the last response is complete at group
+143, the steps add to S*W + 76. The ranking cycle count is at most S*W + 80
+for any W from 48 to 64, 1,088 at S = 21, against the bound of 2,100.
 
 4.6 Result stream
 -----------------

@@ -421,6 +421,95 @@ def case_early_next():
 
 
 @top_case
+def case_early_next_all():
+    rng = np.random.default_rng(129)
+    sectors, repeats = 2, 1
+    subfields = sectors * repeats
+    streams = {}
+
+    # Every chain starts its next field in the group after its last response
+    # is complete, so group 139 is the last group of the field on every chain
+    cut = (subfields - 1) * model.SUBFIELD_GROUPS + model.DONE_GROUP + 1
+    for chain in range(CHAINS):
+        i, q = trn_field([random_channel(rng, 2) for _ in range(subfields)], 3.0, rng)
+        stream = Stream()
+        stream.send(i[:cut * LANES], q[:cut * LANES])
+        stream.send(*trn_field([random_channel(rng, 2)], 3.0, rng))
+        streams[chain] = stream
+    case = (streams, sectors, repeats, 0xFF, 1_000_000)
+
+    def check(result, valid, first):
+        require(all(np.flatnonzero(first[:, chain])[1] == cut for chain in range(CHAINS)),
+                "every chain starts again in group 140 of its last subfield")
+        require(len(result.rankings) == 1 and result.flags == model.FLAG_DROPPED, "one ranking, next field dropped")
+    return case, check
+
+
+@top_case
+def case_restart_at_done():
+    rng = np.random.default_rng(127)
+    sectors, repeats = 2, 1
+    subfields = sectors * repeats
+    streams = {chain: Stream() for chain in (0, 1, 2)}
+
+    # Chain 0 restarts on the done group of its last subfield, which gives no
+    # response, and chain 2 starts one group later, once it has absorbed
+    last_start = (subfields - 1) * model.SUBFIELD_GROUPS
+    for chain, cut in ((0, model.DONE_GROUP), (1, model.SUBFIELD_GROUPS), (2, model.DONE_GROUP + 1)):
+        i, q = trn_field([random_channel(rng, 2) for _ in range(subfields)], 3.0, rng)
+        streams[chain].send(i[:(last_start + cut) * LANES], q[:(last_start + cut) * LANES])
+        if chain != 1:
+            streams[chain].send(*trn_field([random_channel(rng, 2) for _ in range(subfields)], 3.0, rng))
+    case = (streams, sectors, repeats, 0x07, 1_000_000)
+
+    def check(result, valid, first):
+        events = [(entry[1], entry[2]) for entry in result.control.log if entry[2] in ("restarted", "dropped")]
+        require(events == [(0, "restarted"), (2, "dropped")], "chain 0 restarted, chain 2 dropped")
+        require(len(result.rankings) == 1 and len(result.rankings[0]) == 6, "one ranking of six records")
+        require(result.flags == model.FLAG_RESTARTED | model.FLAG_DROPPED, "RESTARTED and DROPPED")
+    return case, check
+
+
+@top_case
+def case_ties_s21():
+    rng = np.random.default_rng(128)
+    sectors = model.SECTORS_MAX
+    equal = {(1, 3), (1, 16), (5, 20), (7, 17)}
+    silent = {(0, 2), (0, 19), (4, 18), (6, 0)}
+    late = (3, 12)
+
+    # Noise-free single paths of one gain give equal SNRs, and all-zero
+    # subfields give SNR 0, so the ties fall on sectors above 15 and across
+    # chains. The other sectors carry noise alone, whose SNR is negative.
+    streams = {}
+    for chain in range(CHAINS):
+        subfields = []
+        for sector in range(sectors):
+            if (chain, sector) in equal:
+                subfields.append(("trn", [(0, polar(40, 30))]))
+            elif (chain, sector) in silent:
+                subfields.append(("raw", np.zeros(SUBFIELD), np.zeros(SUBFIELD)))
+            elif (chain, sector) == late:
+                subfields.append(("trn", [(model.TAPS - 1, polar(50, -60))]))
+            else:
+                subfields.append(("raw", rng.normal(0, 6, SUBFIELD), rng.normal(0, 6, SUBFIELD)))
+        stream = Stream()
+        stream.send(*received_field(subfields))
+        streams[chain] = stream
+    case = (streams, sectors, 1, 0xFF, DEFAULT_THRESHOLD)
+
+    def check(result, valid, first):
+        ranked = result.rankings[0]
+        order = [(c["chain"], c["sector"]) for c in ranked]
+        require(order == [(1, 3), (1, 16), (5, 20), (7, 17), late, (0, 2), (0, 19), (4, 18)],
+                "ties go to the lower chain, then the lower sector, and (6, 0) is cut")
+        require(len({c["snr"] for c in ranked[:4]}) == 1 and all(c["snr"] == 0 for c in ranked[5:]), "exact ties")
+        require(ranked[4]["strongest"] == model.TAPS - 1 and ranked[4]["first"] == model.TAPS - 1,
+                "strongest and first-arrival taps at W - 1")
+    return case, check
+
+
+@top_case
 def case_r5_late_restart():
     rng = np.random.default_rng(151)
     sectors, repeats = 2, 2

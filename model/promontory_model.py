@@ -35,7 +35,7 @@ START_DELAY = 12
 DONE_DELAY = 12
 JOIN_WINDOW = 16
 DROP_WINDOW = 16
-RANKING_MARGIN = 60
+RANKING_MARGIN = 80
 WINDOW_GUARD = 2
 
 # Status flags (STATUS bits 8 to 11)
@@ -339,8 +339,7 @@ def run_tile(first, valid, data_i, data_q):
 
     Returns the correlation group and check bit of every row, the rows of every
     field start, and every completed subfield response with the row of its
-    group DONE_GROUP and the row of its group 159 (None when that group never
-    came).
+    group DONE_GROUP.
     """
     first = np.asarray(first, dtype=bool)
     valid = np.asarray(valid, dtype=bool)
@@ -376,11 +375,9 @@ def run_tile(first, valid, data_i, data_q):
         subfield_start = start_group
         while subfield_start + DONE_GROUP < end_group:
             done_group = subfield_start + DONE_GROUP
-            last_group = subfield_start + SUBFIELD_GROUPS - 1
             h_i, h_q = response(ra_i, ra_q, rb_i, rb_q, subfield_start * LANES)
             responses.append({
                 "done_row": int(valid_rows[done_group]),
-                "last_row": int(valid_rows[last_group]) if last_group < groups else None,
                 "start_row": int(valid_rows[subfield_start]),
                 "h_i": h_i,
                 "h_q": h_q,
@@ -440,7 +437,7 @@ class Field:
         self.absorbed = set()
         self.count = {}
         self.absorbed_time = {}
-        self.last_row = {}
+        self.done_row = {}
         self.missing_checked = False
 
 
@@ -555,7 +552,7 @@ class FieldControl:
         self.field.count[chain] = 0
         self.log.append((time, chain, "opened", slack))
 
-    def done(self, time, chain, h_i, h_q, last_row):
+    def done(self, time, chain, h_i, h_q, done_row):
         self._close_join_window(time)
         field = self.field
         if field is None or chain not in field.joined or chain in field.absorbed:
@@ -566,7 +563,7 @@ class FieldControl:
         if field.count[chain] == self.sectors * self.repeats:
             field.absorbed.add(chain)
             field.absorbed_time[chain] = time
-            field.last_row[chain] = last_row
+            field.done_row[chain] = done_row
             self.log.append((time, chain, "absorbed", None))
             if field.absorbed == field.joined:
                 self._complete(time)
@@ -586,13 +583,13 @@ class FieldControl:
         beats = 2 * len(ranked)
 
         # The scan reads one tap per cycle and every beat takes a cycle at least.
-        # The first beat is valid within S*W + 60 cycles of the last group, and
-        # the bench holds result_ready high, allowing two cycles a beat.
+        # The first beat is valid within S*W + 80 cycles of the last chain's
+        # done group, and the bench holds result_ready high, allowing two
+        # cycles a beat.
         scan = self.sectors * TAPS
-        last_rows = [row for row in field.last_row.values() if row is not None]
-        last_group = max(last_rows) if last_rows else time + SUBFIELD_GROUPS - DONE_GROUP
+        done_row = max(field.done_row.values())
         self.busy_min = time + scan + beats - WINDOW_GUARD
-        self.busy_max = max(last_group, time) + scan + RANKING_MARGIN + 2 * beats + WINDOW_GUARD
+        self.busy_max = done_row + scan + RANKING_MARGIN + 2 * beats + WINDOW_GUARD
         self.log.append((time, None, "ranked", (self.busy_min, self.busy_max)))
         self.field = None
 
@@ -629,7 +626,7 @@ def run_top(first, valid, data_i, data_q, sectors, repeats, mask, threshold):
         if kind == 1:
             control.start(time, chain)
         else:
-            control.done(time, chain, item["h_i"], item["h_q"], item["last_row"])
+            control.done(time, chain, item["h_i"], item["h_q"], item["done_row"])
     control.finish()
 
     result = TopResult()

@@ -8,7 +8,7 @@ module promontory_tb;
   import promontory_bench_pkg::*;
 
   localparam int LATENCY              = 12;
-  localparam int RANKING_MARGIN       = 60;
+  localparam int RANKING_MARGIN       = 80;
   localparam int RANKING_BOUND        = 2100;
   localparam int RESET_SETTLED        = 8;
   localparam int RELEASE_TAKEN        = 8;
@@ -50,7 +50,7 @@ module promontory_tb;
   real   hperiod_ns = 2.5;
   string test_name  = "workload";
   string case_name  = "";
-  string case_list  = "r1_gains,r1_noise,r2_stop,r2_next,early_next,r5_late_restart,r6_s1_r32,r8_zero,r9_few,saturate,near_saturation,case4_skew,missing,valid_gaps";
+  string case_list  = "r1_gains,r1_noise,r2_stop,r2_next,early_next,early_next_all,restart_at_done,r5_late_restart,r6_s1_r32,r8_zero,r9_few,saturate,near_saturation,ties_s21,case4_skew,missing,valid_gaps";
   string domain     = "compute";
   int    seed       = 1;
   int    max_cycles = 400000;
@@ -429,8 +429,8 @@ module promontory_tb;
   int           monitor_groups  = SECTORS_MAX * GROUPS;
   int           monitor_sectors = SECTORS_MAX;
   int           chain_groups    [CHAINS];
-  int           last_valid_cycle [CHAINS];
   int           field_ends      [$];
+  int           field_last_groups [$];
   int           field_starts    [$];
 
   function automatic void check_corr(int c, group_entry_t entry);
@@ -531,18 +531,18 @@ module promontory_tb;
       entry.release_edge = (edges_since_release < RELEASE_TAKEN) ? edges_since_release : 0;
       in_flight[c].push_back(entry);
 
-      // Field ends for the ranking figure
+      // Field ends: group 139 of the last subfield for the ranking time, and
+      // the last group for the subfield figure
       if (sample_first[c]) begin
-        if (chain_groups[c] > monitor_groups - GROUPS + DONE_GROUP && chain_groups[c] < monitor_groups)
-          field_ends.push_back(last_valid_cycle[c]);
         chain_groups[c] = 0;
         field_starts.push_back(cycle);
       end
-      last_valid_cycle[c] = cycle;
       if (chain_groups[c] >= 0) begin
         chain_groups[c]++;
-        if (chain_groups[c] == monitor_groups)
+        if (chain_groups[c] == monitor_groups - GROUPS + DONE_GROUP + 1)
           field_ends.push_back(cycle);
+        if (chain_groups[c] == monitor_groups)
+          field_last_groups.push_back(cycle);
       end
     end
   endfunction
@@ -605,9 +605,14 @@ module promontory_tb;
     int last_end;
     int ranking;
 
+    // The monitor takes a dropped start for a new field, whose end may come
+    // just before the stream. An end less than S*W cycles before the stream
+    // cannot have started it, since the scan alone takes that long. A later
+    // end of a dropped start or of a chain that left the field can still
+    // shorten the count by a cycle or two.
     last_end = -1;
     foreach (field_ends[k])
-      if (field_ends[k] < start && field_ends[k] > last_end)
+      if (field_ends[k] <= start - sectors * TAPS && field_ends[k] > last_end)
         last_end = field_ends[k];
     if (last_end < 0) begin
       fail($sformatf("a result stream started at cycle %0d with no field end before it", start));
@@ -831,6 +836,7 @@ module promontory_tb;
     configure(8'(case_params[3]), sectors, repeats, case_params[4]);
     bus_sync();
     field_ends.delete();
+    field_last_groups.delete();
     field_starts.delete();
     clear_rows();
     void'(place_case(percent));
@@ -840,9 +846,9 @@ module promontory_tb;
     wait_cycles(sectors * TAPS + 200);
     check_no_beats(name);
 
-    if (figures && field_starts.size() > 0 && field_ends.size() > 0)
-      figure_subfield_cycles = (field_ends[field_ends.size() - 1] - field_starts[0] + sectors * repeats)
-                               / (sectors * repeats);
+    if (figures && field_starts.size() > 0 && field_last_groups.size() > 0)
+      figure_subfield_cycles = (field_last_groups[field_last_groups.size() - 1] - field_starts[0]
+                                + sectors * repeats) / (sectors * repeats);
 
     // Registers and windows after the last ranking
     last_ranking = records;
@@ -1202,10 +1208,9 @@ module promontory_tb;
     play_rows();
 
     // The field-end monitor takes the dropped start for a restart, so chain
-    // 1's end, the last group of the first subfield after it, is given here.
-    // The second subfield stops short of the monitor's count of a whole field
-    // but still gives a response, which the locked chain ignores.
-    field_ends.push_back(row_cycle[335 + GROUPS - 1]);
+    // 1's end, group 139 of the first subfield after it, is given here. The
+    // second subfield still gives a response, which the locked chain ignores.
+    field_ends.push_back(row_cycle[335 + DONE_GROUP]);
     expect_beats(expected_beats, ranking_timeout(2), "field with a start dropped on an absorbing chain", 2);
     expect_flags(RESTARTED | DROPPED, "after a start dropped on an absorbing chain");
     clear_flags();
@@ -1728,6 +1733,8 @@ module promontory_tb;
     int          reads_during;
     int          chain;
     int          tap;
+    logic [31:0] unwritten_address [$];
+    logic [31:0] unwritten_expected [$];
     bit          found;
     logic [31:0] data;
 
@@ -1907,29 +1914,47 @@ module promontory_tb;
       bus_sync();
     end
 
-    // Reads of every chain through a scan of 16 sectors, back to back and
-    // with BUSY cycles. A read takes a non-integer number of clk cycles, so
-    // the reads of each chain drift across the four cycles of the scan's
-    // word reads. Sector 15 is left out because it may still accumulate.
-    configure(8'hFF, 16, 1, 32'd2_000_000);
+    // Words 252 to 255 lie above sector 20, so no field writes them. They are
+    // read before the two fields of SECTORS_MAX sectors below and must read
+    // the same after them.
+    unwritten_address.delete();
+    unwritten_expected.delete();
+    for (int c = 0; c < CHAINS; c++)
+      for (int a = SECTORS_MAX * WORDS; a < SRAM_WORDS_PER_CHAIN; a++)
+        for (int k = 0; k < 4; k++) begin
+          unwritten_address.push_back(sram_address(c, a, k));
+          unwritten_expected.push_back('0);
+        end
+    bus_sequence(unwritten_address, unwritten_expected, '0, 0, "SRAM words 252 to 255 before a field of 21 sectors");
+    bus_sync();
+    unwritten_expected = master.sequence_read;
+
+    // Reads of every chain through a scan of SECTORS_MAX sectors, back to
+    // back and with BUSY cycles. A read takes a non-integer number of clk
+    // cycles, so the reads of each chain drift across the four cycles of
+    // the scan's word reads. The last sector is left out because it may
+    // still accumulate.
+    configure(8'hFF, SECTORS_MAX, 1, 32'd2_000_000);
     for (int pass = 0; pass < 2; pass++) begin
-      prepare_fields(8'hFF, 8'hFF, 16, 1, 32'd2_000_000);
+      prepare_fields(8'hFF, 8'hFF, SECTORS_MAX, 1, 32'd2_000_000);
       bus_sync();
       play_rows();
       address.delete();
       expected.delete();
       for (int k = 0; k < 112; k++) begin
         chain = (k + k / CHAINS) % CHAINS;
-        tap   = (13 * k + 5 * pass) % (15 * TAPS);
+        tap   = (13 * k + 5 * pass) % ((SECTORS_MAX - 1) * TAPS);
         address.push_back(sram_address(chain, tap / 4, tap % 4));
         expected.push_back(field_sums[chain][tap]);
       end
       bus_sequence(address, expected, '1, 30 * pass,
                    $sformatf("SRAM of every chain through a scan, pass %0d", pass));
-      expect_beats(expected_beats, ranking_timeout(16),
-                   $sformatf("field with reads through its scan, pass %0d", pass), 16);
+      expect_beats(expected_beats, ranking_timeout(SECTORS_MAX),
+                   $sformatf("field with reads through its scan, pass %0d", pass), SECTORS_MAX);
       bus_sync();
     end
+    bus_sequence(unwritten_address, unwritten_expected, '1, 0, "SRAM words 252 to 255 after two fields of 21 sectors");
+    bus_sync();
 
     // A smaller field: records beyond RESULT_COUNT read 0
     configure(8'h01, 3, 1, 32'd2_000_000);

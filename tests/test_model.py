@@ -225,10 +225,11 @@ def test_corr_file_against_an_independent_correlation():
             assert (corr_i, corr_q) == (expected[n].real, expected[n].imag)
 
 
-def independent_sums(folder, chain, sector, repeats, taps):
-    """Stored sums of the given taps of one sector, from the samples of the chain's first field."""
+def independent_sums(folder, chain, sector, repeats, taps, field_number=0):
+    """Stored sums of the given taps of one sector, from the samples of the chain's given field."""
     samples, valid, first = decode_chain(folder, chain)
     x = (samples[valid] * (1j ** -np.arange(4))).reshape(-1)
+    x = x[4 * np.flatnonzero(first[valid])[field_number]:]
     ga_matched = lambda n: np.dot(x[n - 127:n + 1], model.GA)
     gb_matched = lambda n: np.dot(x[n - 127:n + 1], model.GB)
     sums = {}
@@ -244,9 +245,9 @@ def independent_sums(folder, chain, sector, repeats, taps):
     return sums
 
 
-def check_sram_sums(folder, chain, sector, repeats, taps):
+def check_sram_sums(folder, chain, sector, repeats, taps, field_number=0):
     words = [int(line, 16) for line in read_hex(CASES / folder / "sram.hex")]
-    for tap, total in independent_sums(folder, chain, sector, repeats, taps).items():
+    for tap, total in independent_sums(folder, chain, sector, repeats, taps, field_number).items():
         word = words[chain * model.SRAM_WORDS + sector * model.RESPONSE_WORDS + tap // 4]
         assert word >> 128 == 1
         field = word >> (32 * (tap % 4))
@@ -290,3 +291,42 @@ def test_next_field_right_after_the_last_response():
     assert list(np.diff(starts)) == [3 * model.SUBFIELD_GROUPS + model.DONE_GROUP + 1]
     assert model.DONE_GROUP == 4 * 32 + model.RESPONSE_WORDS - 1
     check_sram_sums("early_next", 0, 1, 2, range(model.TAPS))
+
+
+def record_fields(folder):
+    """(chain, sector, SNR, strongest, first) of every record, read back from records.hex."""
+    beats = [int(value, 16) for value in read_hex(CASES / folder / "records.hex")]
+    return [(beat1 >> 43 & 0x7, beat1 >> 38 & 0x1F, signed(beat0 >> 44, 15), beat0 >> 32 & 0x3F, beat0 >> 38 & 0x3F)
+            for beat0, beat1 in zip(beats[0::2], beats[1::2])]
+
+
+def test_ties_on_sectors_above_15():
+    records = record_fields("ties_s21")
+    assert [(chain, sector) for chain, sector, *_ in records] == \
+        [(1, 3), (1, 16), (5, 20), (7, 17), (3, 12), (0, 2), (0, 19), (4, 18)]
+    snrs = [snr for _, _, snr, _, _ in records]
+    assert len(set(snrs[:4])) == 1 and snrs[4] < snrs[0] and snrs[5:] == [0, 0, 0]
+    assert records[4][3:] == (model.TAPS - 1, model.TAPS - 1)
+    check_sram_sums("ties_s21", 3, 12, 1, range(model.TAPS - 4, model.TAPS))
+    check_sram_sums("ties_s21", 5, 20, 1, range(model.TAPS - 4, model.TAPS))
+
+
+def test_restart_on_the_done_group():
+    restart = model.SUBFIELD_GROUPS + model.DONE_GROUP
+    for chain, start in ((0, restart), (2, restart + 1)):
+        samples, valid, first = decode_chain("restart_at_done", chain)
+        assert list(np.flatnonzero(first & valid)) == [0, start]
+    flags = int(read_hex(CASES / "restart_at_done" / "expect.hex")[0], 16)
+    assert flags == model.FLAG_RESTARTED | model.FLAG_DROPPED
+    assert sorted((chain, sector) for chain, sector, *_ in record_fields("restart_at_done")) == \
+        [(chain, sector) for chain in range(3) for sector in range(2)]
+    check_sram_sums("restart_at_done", 0, 1, 1, range(model.TAPS), field_number=1)
+    check_sram_sums("restart_at_done", 2, 1, 1, range(model.TAPS))
+
+
+def test_every_chain_cut_after_its_last_response():
+    cut = model.SUBFIELD_GROUPS + model.DONE_GROUP + 1
+    for chain in range(model.CHAINS):
+        samples, valid, first = decode_chain("early_next_all", chain)
+        assert list(np.flatnonzero(first & valid)) == [0, cut]
+    check_sram_sums("early_next_all", 7, 1, 1, range(model.TAPS))
