@@ -32,7 +32,7 @@ if {$::env(FLOW_ROUTE) eq "global"} {
     if {$route_setup_repair} {
       repair_timing -setup -setup_margin 0 -repair_tns 100
     }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $route_hold_margin
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $flow_out/groute/congestion_timing.rpt

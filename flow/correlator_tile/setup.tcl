@@ -84,6 +84,10 @@ set route_repair        1
 set route_setup_repair  1
 set layer_adjustment    0.25
 set route_iterations    64
+# Hold at FF lost 7.1 ps from the global routes' estimate (+10.0 ps) to the
+# extracted routes (+2.9 ps) in T12's first route, and the tile must keep
+# 8 ps at FF after routing, so this repair holds 18 ps.
+set route_hold_margin   18
 
 # ---------------------------------------------------------------------------
 # Finish

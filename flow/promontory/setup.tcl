@@ -155,11 +155,15 @@ set bump_points       {-6.0 -2.0 2.0 6.0}
 # The top's cells fill about 31% of the core outside the macros at
 # placement and 34% once routed, and the placer packs them up to its target
 # density where their nets pull. At 0.55 the strip's middle ran at 50% to
-# 59% while its west end stayed nearly empty (P38); at 0.42 every column of
-# the strip holds 32% to 46% (a trial on P38's netlist with the strip's
-# present SRAM columns). The timing-driven pass also inflates cells where
-# the estimated routing demand is high.
-set place_density     0.42
+# 59% while its west end stayed nearly empty (P38). At 0.42 the strip's
+# columns held 32% to 46% on P38's netlist, but on the 48-tap netlist the
+# statistics engines of chains 1, 3 and 4 ran down the channels between
+# the tiles, up to 200 um from their SRAMs, and setup fell to -182.1 ps
+# (P39a). Regions that held each chain unit to its SRAM's column put the
+# sorter 150 um from the engines at the strip's ends, and the placement
+# began its repair at -557.3 ps (P39b). The timing-driven pass also
+# inflates cells where the estimated routing demand is high.
+set place_density     0.50
 if {[llength [info commands ::global_placement]]
     && ![llength [info commands ::flow_global_placement]]} {
   rename ::global_placement ::flow_global_placement
@@ -193,6 +197,7 @@ set layer_adjustment  0.25
 # The detailed router runs to its own end. Capped at its first iteration,
 # it left 15,320 violations (P37) and 14,909 (P38) for sign-off to find.
 set route_iterations  64
+set route_hold_margin $hold_margin
 # Five rounds of overflow removal. Thirty left less overflow but pushed
 # nets into detours round the tiles: setup on the global routes' parasitics
 # read -947.2 ps after thirty rounds (P26) and -232.5 ps after five (P31).
