@@ -53,10 +53,12 @@ checks-vt-mix:
 	done; exit $$status
 
 # ---------------------------------------------------------------------------
-# Clock insertion and skew: the tile first, then the top, at each corner
+# Clock insertion and skew of each level, at SS, TT and FF
 # ---------------------------------------------------------------------------
+CLOCK_TREE_CORNERS := ss tt ff
+
 checks-clock-tree:
-	@status=0; for corner in $(CHECK_CORNERS); do \
+	@status=0; for corner in $(CLOCK_TREE_CORNERS); do \
 	  for level in $(CHECK_LEVELS); do \
 	    $(call check_log,env $(CHECK_ENV) CHECK_SCRIPT=checks/clock_tree.tcl CHECK_BLOCK=$$level CHECK_CORNER=$$corner $(CHECK_OPENROAD),clock_tree_$${level}_$$corner) || status=1; \
 	  done; \

@@ -183,38 +183,53 @@ cells 0.54 um from every tile edge.
 3.3 SRAM strip
 --------------
 
-The strip runs from y = 289.44 um to the core's north edge at 388.80 um.
-Its south part is a band of rows 15.12 um high across the whole core, and
-the SRAMs stand on it from y = 304.56 um. Every ``fakeram_256x128`` (16.72
-by 84.0 um, with all pins on one vertical edge on M4) stands 0.24 um below
-the core's north edge, since the core is a whole number of rows. The band
-was added in P34. Without it the strip was exactly the SRAM height, and its
-logic filled 60% to 71% of the free area at its centre, where the detailed
-router left most of its violations (P31, ``runs/top_route.rst``). The SRAMs form pairs whose pin edges face a shared logic
-channel. Even chains lie over the west column and odd chains over the east
-column. The next table gives each SRAM's lower-left x and orientation.
+The strip runs from y = 280.80 um to the core's north edge. Its south part
+is a band of rows 15.12 um high across the whole core, and the SRAMs stand
+on it from y = 295.92 um (P39). Every ``fakeram_256x128`` (16.72 by 84.0 um,
+with all pins on one vertical edge on M4) stands 0.24 um below the core's
+north edge, since the core is a whole number of rows. The band was added
+in P34. Without it the strip was exactly the SRAM height, and its logic
+filled 60% to 71% of the free area at its centre, where the detailed
+router left most of its violations (P31, ``runs/top_route.rst``).
 
-=====  ===========  ======  ==========================================  ==========
-Chain  x (um)       Orient  Pins face                                   Basis
-=====  ===========  ======  ==========================================  ==========
-0      4.320        MY      east, channel x 21.04 to 42.66              P4
-2      42.660       R0      west, channel x 21.04 to 42.66              P4
-4      61.560       MY      east, channel x 78.28 to 99.846             P4
-6      99.846       R0      west, channel x 78.28 to 99.846             P4
-1      234.900      MY      east, channel x 251.62 to 273.24            P4
-3      273.240      R0      west, channel x 251.62 to 273.24            P4
-5      292.086      MY      east, channel x 308.806 to 330.426          P4
-7      330.426      R0      west, channel x 308.806 to 330.426          P4
-=====  ===========  ======  ==========================================  ==========
+Every SRAM stands alone, with its chain unit in a logic column beside its
+pin edge. The west column's chains stand from the west edge with their
+pins facing east, and the east column's chains end at the east edge with
+their pins facing west, so that the two columns facing the middle of the
+strip meet there. The middle holds those two chain units, the AHB-Lite
+slave, the register file, the field control, the sorter and the compute
+reset synchronizer, about three chain units' area, and it takes three
+columns' share of the width that the SRAMs leave. The next table gives
+each SRAM's lower-left x and orientation in P39, where the columns are
+21.882 um and the middle 65.645 um wide.
 
-Each pair channel is 21.62 um wide and holds the two chain units, with the
-hold buffers of their SRAM inputs next to the pins. The SRAMs of a column
-stand back to back between the pairs, 2.18 um apart in the west and 2.13 um
-in the east after snapping to sites. The centre of the strip, x 116.566 to
-234.900 um, holds the AHB-Lite slave, the register file, the field control,
-the sorter and the compute reset synchronizer. Each tile's readout bus is
-to run north over its column on M7 into its chain's pair channel. The top
-has not been routed, so this is not yet measured.
+=====  ===========  ======  ==========================================
+Chain  x (um)       Orient  Logic column
+=====  ===========  ======  ==========================================
+0      4.320        MY      east of the SRAM, x 21.04 to 42.93
+2      42.930       MY      east of the SRAM, x 59.65 to 81.54
+4      81.540       MY      east of the SRAM, x 98.26 to 120.15
+6      120.150      MY      east of the SRAM, in the middle
+1      202.500      R0      west of the SRAM, in the middle
+3      241.110      R0      west of the SRAM, x 219.22 to 241.11
+5      279.720      R0      west of the SRAM, x 257.83 to 279.72
+7      318.330      R0      west of the SRAM, x 296.44 to 318.33
+=====  ===========  ======  ==========================================
+
+Until P38 the SRAMs stood in back-to-back pairs whose pins faced a shared
+21.6 um channel, with the shared engine in a 118 um centre. The eight
+statistics engines, about half of the top's logic (5,061 of the strip's
+9,000 um2 of cells in P38), did not fit the pair channels and gathered in
+the centre, which ran at 50% to 59% of its area while the detailed router
+left 13,444 violations there. The top is placed at a density of 0.50, at
+which the engines stay in the strip (P39c, ``runs/top_placement.rst``).
+Lower densities and regions for each chain unit were tried and left out:
+at 0.42 the engines of three chains ran down the channels between the
+tiles, and regions that held each engine beside its SRAM put the engines at
+the strip's ends 150 um from the sorter, which compares all eight in one
+cycle. The logarithm units, which
+one shared unit could replace, hold only 128 um2 of the strip, so the RTL
+keeps one for each chain.
 
 3.4 Pins
 --------
@@ -490,3 +505,199 @@ clocks OpenSTA already puts a tile's internal registers at the ideal edge,
 using the view's clock-tree path, so the slack is real: the tile's own path
 to its pin and 300 um of route do not fit the port's budget. Each tile
 chain therefore ends in a top register beside its tile (specification 5.3).
+
+7. Clock tree
+=============
+
+7.1 Structure
+-------------
+
+The compute clock reaches 12,016 registers of the top, 133 clock gates,
+the eight tiles' clock pins and the eight SRAMs' clock pins. A tile's
+flops are clocked at its pin arrival plus its own latency, and the top's
+registers exchange data with them, so the tree is laid out from the tile
+pins outward. The tile pins are reached as early as the floorplan allows,
+and every register of the top is aimed at that arrival plus the tile's
+latency.
+
+The tree has three parts. A trunk of BUFx16f LVT buffers runs from a
+buffer at the ``clk`` port down the column channel to the middle of the
+tile rows. There one buffer drives a junction buffer in the channel beside
+each row's corridor. Each junction drives a buffer on its corridor halfway
+between the row's two clock pins, and that buffer drives both pins, so
+every tile pin is five buffers and 406 to 477 um of wire from the port. The
+registers and gates form five branches, one for the strip and one for each
+tile row, which holds the corridor and channel registers, the readout
+words and the scan output stages beside that row. Each branch starts at a
+buffer of its own. The tree builder grows a tree of BUFx12 LVT buffers on
+each branch and behind each clock gate, and leaves the trunk as it stands.
+Each SRAM takes a leg of two buffers from the strip's tree.
+
+The trunk's nodes on P38's placement are given in the next table. The
+script places them from the tiles, the port and the rows, so the trunk
+follows a re-placed top.
+
+=================  ===============================  ======================================
+Node               Position (um)                    Drives
+=================  ===============================  ======================================
+root               x 176.2, y 388.5, at the port    spine, the strip's leg
+spine              x 175.7, y 284.6                 middle
+middle             x 175.7, y 180.4                 four row junctions, 36 and 107 um away
+row junction       x 175.7, in the row's corridor   corridor buffer
+corridor buffer    x 249.6, in the row's corridor   both tile pins of the row, 88 um each
+=================  ===============================  ======================================
+
+The corridors lie at y 73.4, 144.7, 216.0 and 287.3 um. Rows 1 and 2 are
+71 um of wire nearer the middle than rows 0 and 3 and arrive 13 ps
+earlier. A delay buffer adds 19.5 ps, so a trim would overshoot, and the
+trunk trims a row only when it is early by a whole delay buffer.
+
+Each branch hangs on the trunk through one trunk buffer, at the deepest
+node from which its slowest register still meets the target. A row's
+branch hangs only on the path that feeds its own tiles. The registers then
+share as much of the trunk as they can, and need fewer delay buffers. On
+P38 the strip hangs on the spine buffer, rows 0 and 3 on their junctions,
+row 1 on its corridor buffer and row 2 on the middle. Delay buffers
+(BUFx2 LVT) then bring every branch to the target from the top down. A
+buffer or gate whose latest register is early by a whole delay buffer gets
+that many ahead of its input, and the buffers and gates below it are then
+judged with that delay added. P38 takes 767 of them.
+
+The placer puts each clock gate near its enable logic, up to 101 um from
+its registers (P38), and the builder grows the gated tree from the gate.
+Each gate is therefore moved to its registers' centroid before the tree
+is built, and swapped to LVT like the buffers around it. No gate is
+cloned. The widest group, a statistics engine's datapath gate with 314
+registers over 107 by 53 um, takes a subtree of three levels, and the
+delay buffers balance it against the others. A leaf net whose slew is over
+40 ps after the builder (12 nets on P38, in the corridors and the insets)
+gets a buffer at the centroid of its loads in each 30 um square.
+
+7.2 Insertion by class of sink
+------------------------------
+
+Each class of sink aims at the arrival that the next table gives, as late
+arrivals at SS on placement parasitics (estimates). The target T is the
+tiles' mean pin arrival plus the tile's latency, which its SS view gives
+as a ``max_clock_tree_path`` of 266.8 ps.
+
+====================  ==============================  ==================  ==========
+Sink                  Target                          P38 (ps)            Basis
+====================  ==============================  ==================  ==========
+tile clock pins       the trunk's own arrival         311.0 to 326.6      P38
+top registers         T = 318.9 + 266.8 = 585.7 ps    565.9 to 610.9,     P38
+                                                      mean 587.6
+clock gates           T less the gate's own subtree   59 to 180 ahead of  P38
+                                                      their registers
+SRAM clock pins       T - 100 ps                      482.4 to 510.1      P38
+====================  ==============================  ==================  ==========
+
+The tile pins arrive together, at the arrival of the farthest one. Tile
+1's pin lies 479 um from the port at the north edge, and the trunk gives
+every pin nearly that much wire. Every register of the top is therefore
+clocked about 590 ps after the port, which the tiles set. P38's own stage
+clocked them 623 to 757 ps after the port, against 531 to 575 ps here, as
+midpoints of early and late arrival (section 7.5).
+
+7.3 Derivation
+--------------
+
+The trunk's buffer pitch follows from the wire. A buffer of intrinsic
+delay t driving a repeated wire of r and c per um costs least per um at a
+spacing of sqrt(2t / rc). With t about 30 ps for BUFx16f LVT at SS, and
+M5's 19.3 ohm and 0.172 fF per um, that is 135 um, so the 208 um spine
+takes two buffers and every other run one. Trial trunks reached the tile
+pins at 328 ps with BUFx16f at 135 um, 345 ps at 100 um, 356 ps with
+BUFx12 and 345 ps with BUFx24, and 395 ps with a BUFx12 at every 70 um and
+at every branch point.
+
+Each SRAM leads the target by 100 ps. Its 50 ps of hold on every input and
+the 8 ps of hold uncertainty bind at FF, where the address, data and
+enable registers beside it switch about 35 ps after their clock (SDFHx1),
+so the SRAM's clock must lead them by about 30 ps there, with OCV on the
+parts of the two clock paths that are not shared. FF keeps about 0.6 of the SS delay, so that
+is 50 ps at SS, and 100 ps leaves room for the leg's placement, which
+misses its target by up to 24 ps. The SRAM's inputs come straight from
+registers, so 150 ps of lead would still leave them more than 500 ps.
+
+The levels stay aligned at SS only. The trunk is mostly wire and keeps
+0.73 of its SS delay at FF, the tile's own tree 0.63 and the top's
+branches, mostly cells, 0.60. At FF the tiles' latest flops therefore
+trail the top's registers by about 0.73 x 320 + 0.63 x 267 - 0.60 x 587,
+which is 50 ps. A later register target would cut that by 0.6 ps for each
+ps of insertion at SS, and the tiles of rows 1 and 2 already lead by up
+to 14 ps at SS, so the target is left where the tiles set it. The trailing costs hold buffers
+on the tiles' inputs at FF, which the stage's hold repair inserts (700 on
+P38, section 7.5).
+
+7.4 Bounds
+----------
+
+The bounds in the next table hold at SS, TT and FF and are checked by the
+project's clock-tree check (``make checks-clock-tree``), on late arrivals
+for the top's registers and the SRAM pins and on the tile views' clock-tree
+paths after the top's arrival at each tile pin.
+
+=============================  ==================  ==================================================
+Quantity                       Bound               Reason
+=============================  ==================  ==================================================
+skew of the top's registers    at most 88.8 ps     every register within the +/-5% of the period
+                                                   that sign-off holds port registers to
+each tile's flops against      -30 to +30 ps (SS)  the clock share of the tile's port budgets
+the top registers' mean                            (section 6.2)
+                               -30 to +60 ps       the trailing of section 7.3 and 10 ps for the
+                               (TT, FF)            placement of the trunk
+each SRAM pin ahead of the     25 to 150 ps        its hold at FF and the setup of its inputs at SS
+top registers' mean                                (section 7.3)
+=============================  ==================  ==================================================
+
+Port registers must also lie within 44.4 ps of the mean at every corner
+and clock pins see at most 60 ps of slew at TT, and sign-off checks both.
+
+7.5 Results
+-----------
+
+The tree was built on P38's placement by the clock-tree stage with this
+script, and compared with P38's own stage. The figures in the next table
+take each register's midpoint of early and late arrival, as sign-off does,
+on placement parasitics (estimates). The check of section 7.4 passes at
+all three corners on the new tree. On P38's own tree it fails at each of
+them, with a skew of 138.3 ps at SS and SRAM leads of 14.8 ps at TT and
+-4.1 ps at FF.
+
+===========================================  =====================  =====================
+Figure                                       P38's stage            This tree on P38
+===========================================  =====================  =====================
+top registers at SS, min/mean/max (ps)       623.5/701.8/757.1      531.1/548.6/574.5
+top registers at TT, min/mean/max (ps)       439.9/504.2/564.1      395.3/411.1/432.9
+top registers at FF, min/mean/max (ps)       334.4/390.0/458.6      315.8/331.6/353.4
+port registers off their mean, SS/TT/FF      63.9/59.8/68.6 ps      14.3/14.2/21.2 ps
+clock slew at TT, worst (ps)                 89.3, 1 pin over 60    34.4, none over 60
+setup and hold after the stage's repair      -52.2 ps SS,           0.0 ps SS,
+                                             -7.9 ps FF hold        +4.7 ps FF hold
+hold buffers added                           7,389                  2,151
+cells after the stage                        88,085                 82,853
+===========================================  =====================  =====================
+
+The hold buffers lie on the kinds of path that the next table gives, each
+chain of them counted by the worst hold path through its first buffer at
+FF. Of the 7,389 that P38's stage inserted, 7,263 remain as hold buffers
+in its database.
+
+==========================================  ============  ==============
+Path                                        P38's stage   This tree
+==========================================  ============  ==============
+scan shift (into SI, scan ports)            4,683         1,325
+into SRAM inputs                            1,665         0
+top register to register                    535           40
+input port into a tile's inputs             164           700
+input port into top registers               96            85
+tile output into top registers              120           0
+==========================================  ============  ==============
+
+The scan shift paths gain most. A chain hops between registers of
+neighbouring gates, which now lie within 30 ps of each other (234 ps
+before), and there is 150 ps less insertion for OCV to derate. The SRAM
+inputs need none with the SRAMs 36 to 65 ps ahead at FF. The tiles' sample inputs from the west
+ports take more, from the trailing of section 7.3. The routed top has not
+been built with this tree.

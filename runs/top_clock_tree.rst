@@ -74,3 +74,49 @@ Registers are given from 5% to 95% of their arrivals (P5: mean), and the
 tiles as their pins' arrivals, or for P11 against their targets. P9 to
 P11's worst paths were the accumulate adds, which the RTL of commit
 d154a5b maps as a kept module.
+
+C0 to R6 rebuilt the top's tree stage as a designed structure
+(``flow/promontory/clock.tcl``, derived in the floorplan document, section
+7) on copies of P38's placement at 3 threads. C0 is P38's own stage. Each
+later run changed the structure as the table gives, and every figure is
+read on parasitics estimated from placement, with insertion as the middle
+of early and late arrival.
+
+===  ================================  ==========================  ====================  =======  ==================  =======
+Run  Change                            Top registers SS (ps)       Port spread SS/TT/FF  Slew TT  Setup SS / hold FF  Hold
+                                       min / mean / max            (ps)                  (ps)     after repair (ps)   buffers
+===  ================================  ==========================  ====================  =======  ==================  =======
+C0   none (P38)                        623.5 / 701.8 / 757.1       63.9 / 59.8 / 68.6    89.3     -52.2 / -7.9        7,389
+R1   trunk, branches, pads, leaf       532.3 / 554.9 / 627.2       21.2 / 19.8 / 30.7    34.3     -27.0 / +4.8        2,554
+     split, SRAM lead
+R2   LVT gates, target after hanging   533.3 / 554.3 / 580.8       18.7 / 11.2 / 17.6    34.4     0.0 / +4.6          2,576
+R3   hang points from measured legs    526.6 / 549.4 / 573.7       15.8 / 22.2 / 32.0    34.4     0.0 / +4.9          2,274
+R4   rows hang on their own path       528.7 / 548.5 / 572.0       14.2 / 13.9 / 20.8    34.4     -0.1 / +5.0         2,234
+R6   padded SRAM legs                  531.1 / 548.6 / 574.5       14.3 / 14.2 / 21.2    34.4     0.0 / +4.7          2,151
+===  ================================  ==========================  ====================  =======  ==================  =======
+
+The hold buffers are sorted by the kind of path through each chain's
+first buffer, at FF, in the next table. C0's kinds add up to 7,263, the
+buffers still named as hold buffers in its database.
+
+===  ==========  ===========  ===============  ===============  ===========  ===============
+Run  Scan shift  SRAM inputs  Port into tile   Port into        Register to  Tile output into
+                              inputs           registers        register     registers
+===  ==========  ===========  ===============  ===============  ===========  ===============
+C0   4,683       1,665        164              96               535          120
+R6   1,325       0            700              85               40           0
+===  ==========  ===========  ===============  ===============  ===========  ===============
+
+In C0 the tree builder balanced every gate's branch on its own and then
+the stage delayed everything to the slowest branch, so the SRAMs led their
+registers by only 17 ps at FF and scan paths between branches needed
+4,683 buffers. In R6 the tiles arrive at 311 to 327 ps over a trunk of
+five buffers, and the registers are aimed at that arrival plus the tile's
+own 266.8 ps. The 700 buffers on the west tiles' sample inputs are the
+cost of the tiles' flops trailing the top's registers at FF: the trunk is
+mostly wire and keeps 0.73 of its SS delay at FF, where the registers'
+branches keep 0.60, so at FF the tiles trail by 31 to 54 ps. A later
+register target would narrow that at the cost of insertion, and was not
+taken. The project's clock check, now with bounds, fails on C0 at all
+three corners (skew 138.3 ps against 88.8 ps at SS, SRAM leads of 14.8 ps
+at TT and -4.1 ps at FF) and passes on R6. None of these runs was routed.

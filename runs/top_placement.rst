@@ -260,4 +260,31 @@ The step is kept and the load enable is not. The gate's own clock pin
 still runs ahead of its registers by the delay of its branch, and the
 enable from ``result_ready`` meets it there.
 
+P39 is the top on the 48-tap tile (commit 2ca02ab and its successors,
+in a trial build folder on T12's first route, 8 threads), with the SRAMs
+standing alone beside their chain units' columns. Three placements
+decided the strip's density. Each was read by the spread of every chain's
+statistics engine (5th to 95th percentile of its cells) and the slack of
+the placement stage.
+
+=======  ============================  ==========  ===========  ==============================================
+Run      Placement                     WNS (ps)    TNS (ps)     Statistics engines
+=======  ============================  ==========  ===========  ==============================================
+P39a     density 0.42                  -182.1      -4,636.6     chains 1, 3 and 4 down the channels between
+                                                                the tiles (chain 1 from y 89 um)
+P39b     0.55, a region per chain      -557.3      -98,984      each beside its SRAM; repair began at -557.3 ps
+         unit and for the engine       (start)     (start)      at the sorter, 150 um from the strip's ends
+P39c     density 0.50                  -34.8       -394.8       in the strip, chain 1 down the column channel
+                                                                to y 190 um
+=======  ============================  ==========  ===========  ==============================================
+
+At 0.42 the density held every strip column to 32% to 46% on P38's
+netlist, but the 48-tap netlist then spread into the channels, and its
+worst path ran 182.1 ps late inside chain 3's squarer (a 14.5 fF wire on
+the last XOR). The regions (``odb::dbRegion_create`` with a group per
+chain) kept each engine beside its SRAM, but the sorter in the middle
+compares the results of all eight engines in one cycle, and the engines
+at the strip's ends lie 150 um from it; the run was stopped in its setup
+repair. P39c is carried on.
+
 .. image:: images/promontory_place.png

@@ -1,53 +1,153 @@
 # ===========================================================================
-# clock.tcl : top-level clock tree settings
+# clock.tcl : top-level clock trunk, register branches and macro legs
 # ===========================================================================
 
 # The platform estimates clock wires at 51 ohm/um; the tree is routed on
 # M4 to M7, so it is estimated as M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
-# Strong RVT buffers from the root down, like the flops. The clock gates
-# count as macros to the tree builder, which by default clusters them four
-# at a time over up to 334 um, so their clusters are held to 40 um.
-set cts_args {
-  -macro_clustering_max_diameter 40
-  -macro_clustering_size 4
-  -sink_clustering_enable
-  -repair_clock_nets
-  -root_buf BUFx12_ASAP7_75t_R
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# Tree cells in LVT, like the tile's own tree
+set clock_buffer  BUFx12_ASAP7_75t_L
+set trunk_buffer  BUFx16f_ASAP7_75t_L
+set delay_buffer  BUFx2_ASAP7_75t_L
+set balance_clock clk
+
+# The clock gates count as macros to the tree builder, which by default
+# clusters them four at a time over up to 334 um, so their clusters are
+# held to 40 um. The nets to build are added below.
+set cts_args [list \
+  -macro_clustering_max_diameter 40 \
+  -macro_clustering_size 4 \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -root_buf $clock_buffer \
+  -buf_list [list $clock_buffer]]
+
+# ---------------------------------------------------------------------------
+# Database helpers
+# ---------------------------------------------------------------------------
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDefUnits])}]
 }
 
-# Reach of a macro's clock leg, in um. Tile 1's clock pin lies 308 um from
-# the tree's root, and with a reach of 250 um its leg could start only on
-# late branches: it was clocked 244 ps behind its target (P34's first tree).
-set macro_tap_reach 400.0
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
+}
 
-# SRAM clocks lead the registers by this much, in ps. The SRAM needs 50 ps
-# of hold on every input at every corner; its inputs come straight from
-# registers and have most of the period to spare.
-set sram_clock_lead 60
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A buffer at x y (dbu) on the input net, driving a new clock net
+proc place_clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_y]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Trunk buffers along a straight run, about one a trunk pitch, the last at
+# its far end. Returns the last buffer's output net.
+set trunk_buffers {}
+proc trunk_segment {input x0 y0 x1 y1 name} {
+  set length [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set count [expr {max(1, int(ceil($length / $::trunk_pitch - 0.05)))}]
+  set net $input
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($count)}]
+    set net [place_clock_buffer $::trunk_buffer ${name}_$i $net $x $y]
+    lappend ::trunk_buffers ${name}_$i
+  }
+  return $net
+}
+
+# A point just outside a macro, level with its pin, on the pin's edge
+proc beside_pin {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [$iterm getAvgXY] found x y
+  set gap [dbu 1.0]
+  set edges [list \
+    [expr {abs($x - [$box xMin])}] [list [expr {[$box xMin] - 2 * $gap}] $y] \
+    [expr {abs($x - [$box xMax])}] [list [expr {[$box xMax] + $gap}] $y] \
+    [expr {abs($y - [$box yMin])}] [list $x [expr {[$box yMin] - 2 * $gap}]] \
+    [expr {abs($y - [$box yMax])}] [list $x [expr {[$box yMax] + $gap}]]]
+  set nearest ""
+  foreach {distance point} $edges {
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      lassign $point x y
+    }
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $gap)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2 * $gap)}]
+  return [list $x $y]
+}
+
+# Delay buffers ahead of a pin, beside its instance. insert_buffer crashed
+# on a net with the pin as its only load (signal 11), so the chain is built
+# in the database.
+set delay_index 0
+proc delay_pin {iterm count} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {[[$inst getMaster] isBlock]} {
+    lassign [beside_pin $iterm] x y
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [place_clock_buffer $::delay_buffer clkdelay_[incr ::delay_index] $net $x $y]
+  }
+}
+
+# Late rise arrival at a pin at the first corner, or nothing while unclocked
+proc pin_arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {[string is double -strict $time]} {
+    return $time
+  }
+  return ""
+}
 
 # ---------------------------------------------------------------------------
 # Macro clock pins
 # ---------------------------------------------------------------------------
-# The tree builder puts every load of a net that is not a register on one
-# macro tree and balances all of them against the slowest. With the tiles
-# on it, run P5 clocked the registers 1.2 ns after the root, and a tree
-# that gave the tiles' branches their own builder padded both sides with 38
-# delay buffers (1.3 ns). The tiles and SRAMs therefore leave the clock net
-# while the tree is built for the gates and registers, and each then takes
-# the tree where its arrival meets its target: the flops' mean less the
-# tile's own latency, or less the SRAM's lead.
-set macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+# The tree builder balances every load that is not a register against the
+# slowest one, which put the tiles' flops and the top's registers 1.2 ns
+# after the root (P5). The tiles take the trunk below, and the SRAMs legs
+# from the register tree once it is balanced.
+set block [ord::get_db_block]
+set tile_clock_pins {}
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ne $tile_master && $master ne $sram_master} continue
-  set iterm [$inst findITerm clk]
-  lappend macro_clock_pins $iterm
-  $iterm disconnect
+  if {$master eq $tile_master} {
+    lappend tile_clock_pins [$inst findITerm clk]
+  } elseif {$master eq $sram_master} {
+    lappend sram_clock_pins [$inst findITerm clk]
+  } else {
+    continue
+  }
+  [$inst findITerm clk] disconnect
 }
 
+# The tile's latest internal arrival at SS, from its view
 proc tile_clock_latency {corner} {
   set handle [open [lindex [dict get $::macro_liberty $corner] 0]]
   set text [read $handle]
@@ -58,478 +158,540 @@ proc tile_clock_latency {corner} {
   return $latency
 }
 
-# Arrival at a pin at the first corner, or nothing while it is unclocked
-proc pin_arrival {pin} {
-  set time [get_property $pin arrival_max_rise]
-  if {[string is double -strict $time]} {
-    return $time
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+# The placer puts a gate near its enable logic, up to 101 um from its
+# registers (P38), and the builder grows the gated branch from there, so
+# each gate moves to its registers' centroid. Gates in LVT, like the
+# buffers around them.
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  return ""
+  if {![llength $xs]} continue
+  $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+  set flavour [[ord::get_db] findMaster [regsub {_R$} [[$inst getMaster] getName] _L]]
+  if {$flavour ne "NULL"} {
+    $inst swapMaster $flavour
+  }
+  lappend gates $inst
+}
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+# From a buffer at the clock port the trunk runs down the column channel to
+# the middle of the tile rows. There one buffer drives a junction buffer in
+# the channel beside each row's corridor, each junction a buffer on the
+# corridor halfway between its row's two clock pins, and that buffer both
+# pins. Every tile pin is five buffers from the port.
+set trunk_pitch 135.0
+
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set port [$block findBTerm $balance_clock]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set root_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set root_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+set root_net [$port getNet]
+set root [place_clock_buffer $trunk_buffer clkbuf_root $root_net $root_x $root_y]
+lappend trunk_buffers clkbuf_root
+
+# Tile rows by the height of their clock pins
+set tile_rows [dict create]
+set edges {}
+foreach iterm $tile_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend tile_rows $y $iterm
+  set box [[$iterm getInst] getBBox]
+  lappend edges [list [$box xMin] [$box xMax]]
+}
+set row_keys [lsort -integer [dict keys $tile_rows]]
+
+# Column channel in the widest gap between the tiles' x extents
+set edges [lsort -integer -index 0 $edges]
+set widest -1
+set reach [lindex $edges 0 1]
+foreach edge [lrange $edges 1 end] {
+  lassign $edge low high
+  if {$low - $reach > $widest} {
+    set widest [expr {$low - $reach}]
+    set channel_x [expr {($low + $reach) / 2}]
+  }
+  set reach [expr {max($reach, $high)}]
 }
 
-# True when the net's drivers up to the port of the balanced clock are
-# buffers and inverters. The hclk tree does not count: with a reach of
-# 400 um, tile 0's leg started on it in P34 and P35, and clocked the tile
-# from the fabric clock.
-proc ungated_clock_net {net} {
-  while {![llength [$net getBTerms]]} {
-    set driver ""
+# Each row's corridor runs through the middle of the gap above its tiles
+set row_bottoms {}
+set row_tops {}
+foreach key $row_keys {
+  set box [[[lindex [dict get $tile_rows $key] 0] getInst] getBBox]
+  lappend row_bottoms [$box yMin]
+  lappend row_tops [$box yMax]
+}
+set corridor [expr {[lindex $row_bottoms 1] - [lindex $row_tops 0]}]
+set row_corridors {}
+foreach top $row_tops {
+  lappend row_corridors [expr {$top + $corridor / 2}]
+}
+
+# Spine, junctions, corridor legs
+set trunk_middle [expr {([lindex $row_corridors 0] + [lindex $row_corridors end]) / 2}]
+set trunk [trunk_segment $root $channel_x $root_y $channel_x $trunk_middle clkbuf_trunk]
+set row_junctions {}
+set tile_legs {}
+foreach key $row_keys corridor_y $row_corridors {
+  set row [llength $row_junctions]
+  set junction [trunk_segment $trunk $channel_x $trunk_middle $channel_x $corridor_y clkbuf_junction$row]
+  lappend row_junctions $junction
+  set pins [dict get $tile_rows $key]
+  set xs {}
+  foreach iterm $pins {
+    lappend xs [lindex [$iterm getAvgXY] 1]
+  }
+  set middle [expr {round([mean $xs])}]
+  set leg [trunk_segment $junction $channel_x $corridor_y $middle $corridor_y clkbuf_corridor$row]
+  foreach iterm $pins {
+    set x [lindex [$iterm getAvgXY] 1]
+    set net $leg
+    if {[microns [expr {abs($x - $middle)}]] > $trunk_pitch} {
+      set net [trunk_segment $leg $middle $corridor_y $x $corridor_y clkbuf_[[$iterm getInst] getName]]
+    }
+    $iterm connect $net
+    lappend tile_legs $iterm
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Register branches
+# ---------------------------------------------------------------------------
+# The registers and gates above the tile rows form the strip's branch, and
+# those beside and between the tiles one branch a row. Each branch starts
+# at a buffer of its own, which is hung on the trunk once the tree is
+# built. The builder grows a tree on each branch net and on each gate's
+# net, and leaves the trunk as it stands.
+set strip_bottom [expr {[lindex $row_tops end] + $corridor}]
+set branch_nets [dict create strip [place_clock_buffer $clock_buffer clkbuf_strip $root $root_x $root_y]]
+foreach junction $row_junctions corridor_y $row_corridors {
+  set row [expr {[dict size $branch_nets] - 1}]
+  dict set branch_nets row$row [place_clock_buffer $clock_buffer clkbuf_branch$row $junction $channel_x $corridor_y]
+}
+
+proc sink_branch {inst} {
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y >= $::strip_bottom} {
+    return strip
+  }
+  set row 0
+  foreach bottom [lrange $::row_bottoms 1 end] {
+    if {$y < $bottom} break
+    incr row
+  }
+  return row$row
+}
+
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clkbuf_root"} continue
+  set branch [sink_branch [$iterm getInst]]
+  $iterm disconnect
+  $iterm connect [dict get $branch_nets $branch]
+}
+
+# Nets for the builder: the branches, every gate's net and the other clocks
+set tree_nets {}
+dict for {branch net} $branch_nets {
+  lappend tree_nets [$net getName]
+}
+foreach gate $gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+foreach clock [all_clocks] {
+  if {[get_name $clock] eq $balance_clock} continue
+  foreach source [get_property $clock sources] {
+    lappend tree_nets [[[$block findBTerm [get_name $source]] getNet] getName]
+  }
+}
+lappend cts_args -clk_nets [join $tree_nets " "]
+
+# ---------------------------------------------------------------------------
+# Leaves
+# ---------------------------------------------------------------------------
+# The row branches have few registers, spread along the corridors and the
+# insets, and the builder left leaf nets up to 80 um long there, with
+# 130 ps of slew on the scan output stages in the west inset. Each leaf net
+# over the slew limit gets one buffer at the centroid of its loads in each
+# square of the leaf reach.
+set leaf_slew  40.0
+set leaf_reach 30.0
+
+proc split_leaves {} {
+  estimate_parasitics -placement
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq $::tile_master || $master eq $::sram_master} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $::leaf_slew} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  set reach [dbu $::leaf_reach]
+  set added 0
+  dict for {name net} $nets {
+    set squares [dict create]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend squares [list [expr {$x / $reach}] [expr {$y / $reach}]] $iterm
+    }
+    dict for {square iterms} $squares {
+      set xs {}
+      set ys {}
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set leaf [place_clock_buffer $::clock_buffer clkbuf_leaf[incr added] $net [mean $xs] [mean $ys]]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $leaf
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
   }
-  return [expr {[[lindex [$net getBTerms] 0] getName] eq $::gate_balance_clock}]
+  utl::info FLW 40 "[dict size $nets] leaf nets over [format %.0f $::leaf_slew] ps of slew, $added leaf buffers"
 }
 
-# Buffers of the ungated tree, each as {x y net arrival}
-proc tree_taps {} {
-  set taps {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated_clock_net $net]} continue
-    set arrival [pin_arrival [get_pins [$inst getName]/Y]]
-    if {$arrival eq ""} continue
-    lappend taps [list {*}[$inst getLocation] $net $arrival]
+# ---------------------------------------------------------------------------
+# Register target
+# ---------------------------------------------------------------------------
+# Every register of the top aims at the tiles' pin arrival plus the tiles'
+# own latency, so that the tiles' latest flops and the top's registers are
+# clocked together at SS.
+set delay_step 19.5
+
+proc tile_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach iterm $::tile_legs {
+    lappend arrivals [pin_arrival [get_pins [[$iterm getInst] getName]/clk]]
   }
-  if {![llength $taps]} {
-    error "clock: the tree has no ungated buffer with an arrival"
-  }
-  return $taps
+  return $arrivals
 }
 
-# Three buffers bring a macro's clock pin onto the tree: one beside the
-# tap, which keeps the long wire off the tree's own net, one halfway, and
-# one beside the pin, clear of the macro on the pin's side. Returns the
-# first two.
-proc macro_clock_buffers {iterm index} {
-  set block [ord::get_db_block]
-  set units [$block getDefUnits]
-  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-  set box [[$iterm getInst] getBBox]
-  lassign [$iterm getAvgXY] found x y
-
-  set buffers {}
-  set net [odb::dbNet_create $block clknet_macro_${index}_pin]
-  $net setSigType CLOCK
-  $iterm connect $net
-  foreach part {pin half tap} next {half tap {}} {
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_${index}_$part]
-    [$buffer findITerm Y] connect $net
-    $buffer setPlacementStatus PLACED
-    if {$next ne ""} {
-      set net [odb::dbNet_create $block clknet_macro_${index}_$next]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $net
+# The rows beside the trunk's middle arrive first; each corridor buffer is
+# delayed to the latest row, short of it.
+proc trim_tiles {} {
+  set arrivals [tile_arrivals]
+  utl::info FLW 41 "Tile clocks before trimming (ps): [lmap time $arrivals {format %.1f $time}]"
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  foreach iterm $::tile_legs time $arrivals {
+    set driver [net_driver [$iterm getNet]]
+    set count [expr {int(floor(($latest - $time) / $::delay_step))}]
+    if {$count > 0 && ![info exists trimmed($driver)]} {
+      delay_pin [$driver findITerm A] $count
     }
-    lappend buffers $buffer
+    set trimmed($driver) 1
   }
-  set near [lindex $buffers 0]
-  if {$y >= [$box yMax] - $units} {
-    $near setLocation [expr {$x - 2 * $units}] [expr {[$box yMax] + $units}]
-  } else {
-    $near setLocation [expr {[$box xMin] - 3 * $units}] $y
-  }
-  return [lrange $buffers 1 2]
 }
 
-# The tap whose estimated arrival at the pin is nearest the target, as
-# {estimate net x y distance}. The estimate is the tap's own arrival, the
-# overhead of the buffers and wire measured on an earlier tap of the same
-# macro at the reference distance, and 0.25 ps per um of further wire.
-proc nearest_tap {taps x y target overhead reference} {
-  set units [[ord::get_db_block] getDefUnits]
+# Late arrivals of the registers below each buffer or gate of a branch,
+# keyed by its name
+proc subtree_arrivals {} {
+  set below [dict create]
+  foreach pin [all_registers -clock $::balance_clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq $::tile_master || $master eq $::sram_master || [string match ICG* $master]} continue
+    set time [pin_arrival $pin]
+    if {$time eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq ""} break
+      dict lappend below [$driver getName] $time
+      if {[$driver getName] in $::branch_roots} break
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      set net [$input getNet]
+    }
+  }
+  return $below
+}
+
+# ---------------------------------------------------------------------------
+# Branch legs
+# ---------------------------------------------------------------------------
+# Each branch hangs on the trunk, through one trunk buffer, at the deepest
+# point from which its slowest register still meets the target. Its
+# registers then carry as much of the trunk as they can and fewer delay
+# buffers. A row's branch hangs only on the path that feeds its own tiles.
+# The leg's overhead is estimated, then measured, and the branch hung again.
+set hang_margin 10.0
+
+proc deepest_tap {taps x y target depth overhead reference} {
   set best {}
   foreach tap $taps {
-    lassign $tap tap_x tap_y net arrival
-    set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $units}]
-    if {$distance > $::macro_tap_reach} continue
-    set estimate [expr {$arrival + $overhead + 0.25 * ($distance - $reference)}]
-    if {![llength $best] || abs($estimate - $target) < abs([lindex $best 0] - $target)} {
-      set best [list $estimate $net $tap_x $tap_y $distance $arrival]
+    lassign $tap tap_x tap_y net arrival tap_name
+    set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    if {$distance > 1.5 * $::trunk_pitch} continue
+    set estimate [expr {$arrival + $overhead + 0.3 * ($distance - $reference) + $depth}]
+    if {$estimate > $target - $::hang_margin} continue
+    if {![llength $best] || $estimate > [lindex $best 0]} {
+      set best [list $estimate $tap $distance]
     }
   }
   return $best
 }
 
-proc connect_tap {buffers tap x y} {
-  lassign $buffers half far
-  lassign $tap estimate net tap_x tap_y
-  set input [$far findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  $input connect $net
-  $far setLocation $tap_x $tap_y
-  $half setLocation [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}]
-}
-
-# ---------------------------------------------------------------------------
-# Gated branches
-# ---------------------------------------------------------------------------
-# The tree builder balances each clock gate's branch on its own, and a gate
-# with few registers behind it is then clocked ahead of the rest: the
-# result stream's data register 160 ps ahead of the mean register (P27),
-# from which the port budgets count. Each gate of clk whose registers lead
-# their clock's mean by more than the tolerance gets delay buffers ahead of its clock
-# pin, about one a 25 ps of lead, in two rounds, the second for what the
-# first left.
-set gate_lead_tolerance 30.0
-set gate_delay_buffer   BUFx2_ASAP7_75t_R
-set gate_balance_clock  clk
-
-# The clock gate that drives a register's clock pin through buffers and
-# inverters only, or nothing
-proc register_clock_gate {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $driver
-    }
-    if {![regexp {^(BUF|INV)} $master]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# The mean arrival of the balanced clock's registers, and each of its
-# clock gates with the mean arrival of the registers behind it, as a dict
-proc gate_register_means {} {
-  set all {}
-  set arrivals [dict create]
-  foreach pin [all_registers -clock $::gate_balance_clock -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {$master eq $::tile_master || $master eq $::sram_master || [string match ICG* $master]} continue
-    set time [pin_arrival $pin]
-    if {$time eq ""} continue
-    lappend all $time
-    set gate [register_clock_gate [sta::sta_to_db_pin $pin]]
-    if {$gate ne ""} {
-      dict lappend arrivals [$gate getName] $time
-    }
-  }
-  set means [dict create]
-  dict for {gate times} $arrivals {
-    dict set means $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $means]
-}
-
-# Buffers in a chain ahead of a gate's clock pin, at the gate, for the
-# placer to legalize. insert_buffer crashed on a net with the pin as its
-# only load (signal 11), so the chain is built in the database.
-set gate_delay_index 0
-proc delay_clock_gate {gate count} {
+proc hang_branch {branch name below taps target} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::gate_delay_buffer]
-  set inst [$block findInst $gate]
-  set clock_pin [$inst findITerm CLK]
-  lassign [$inst getLocation] x y
-  for {set i 0} {$i < $count} {incr i} {
-    set net [$clock_pin getNet]
-    set index [incr ::gate_delay_index]
-    set buffer [odb::dbInst_create $block $master clkbuf_gate_delay_$index]
-    set delayed [odb::dbNet_create $block clknet_gate_delay_$index]
-    $delayed setSigType CLOCK
-    $clock_pin disconnect
-    $clock_pin connect $delayed
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+  set root [$block findInst $name]
+  set input [$root findITerm A]
+  set depth [expr {[tcl::mathfunc::max {*}[dict get $below $name]] - [pin_arrival [get_pins $name/A]]}]
+  lassign [$root getLocation] x y
+
+  set pattern {^clkbuf_(root|trunk_[0-9]+)$}
+  if {[regexp {^row([0-9]+)$} $branch -> row]} {
+    set pattern "^clkbuf_(root|trunk|junction$row|corridor$row)(_\[0-9\]+)?\$"
   }
-}
-
-proc balance_clock_gates {} {
-  set step 25.0
-  for {set round 1} {$round <= 2} {incr round} {
-    estimate_parasitics -placement
-    lassign [gate_register_means] mean means
-    set delayed 0
-    set added 0
-    dict for {gate gate_mean} $means {
-      set lead [expr {$mean - $gate_mean}]
-      if {$lead <= $::gate_lead_tolerance} continue
-      set count [expr {int(round($lead / $step))}]
-      if {$count < 1} continue
-      delay_clock_gate $gate $count
-      incr delayed
-      incr added $count
-      utl::info FLW 43 [format "Round %d: %s leads the mean (%.1f ps) by %.1f ps, %d buffers" \
-        $round $gate $mean $lead $count]
-    }
-    utl::info FLW 44 "Round $round: $added delay buffers ahead of $delayed clock gates"
-    if {!$added} break
-  }
-}
-
-# ---------------------------------------------------------------------------
-# Leaves
-# ---------------------------------------------------------------------------
-# After the gates' delay buffers, the flops of clk still spread from 600 to
-# 892 ps (P34's tree, estimated): the scan output stages at the south edge
-# and the corridors' registers trail, and some readout words lead. Port
-# registers must stay within 5% of the period of the flops' mean. Each clock
-# gate and each buffer of the ungated tree that drives flops, and whose flops
-# miss the mean by more than the tolerance, takes its clock from another tap
-# of the tree through a leg of two buffers, like the macros. A leaf that also
-# drives buffers moves the leaves below it, so a second pass takes what the
-# first left. On P34's tree this left 180 of 12,016 flops more than 44.4 ps
-# from the mean, against 1,259.
-set leaf_tolerance 25.0
-
-# Mean arrival of the balanced clock's flops, clock gates and macros aside,
-# as the port budgets count it
-proc flop_clock_mean {} {
-  set times {}
-  foreach pin [all_registers -clock $::gate_balance_clock -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {$master eq $::tile_master || $master eq $::sram_master || [string match ICG* $master]} continue
-    set time [pin_arrival $pin]
-    if {$time ne ""} {
-      lappend times $time
+  set own {}
+  foreach tap $taps {
+    if {[regexp $pattern [lindex $tap 4]]} {
+      lappend own $tap
     }
   }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Each leaf as {instance clock_input} with its flops' mean arrival, as a dict
-proc leaf_means {} {
-  set arrivals [dict create]
-  foreach pin [all_registers -clock $::gate_balance_clock -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {$master eq $::tile_master || $master eq $::sram_master || [string match ICG* $master]} continue
-    set time [pin_arrival $pin]
-    if {$time eq ""} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set gate [register_clock_gate $iterm]
-    if {$gate ne ""} {
-      dict lappend arrivals [list [$gate getName] CLK] $time
-      continue
-    }
-    set net [$iterm getNet]
-    if {![ungated_clock_net $net]} continue
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    dict lappend arrivals [list [$driver getName] A] $time
+  set choice [deepest_tap $own $x $y $target $depth 30.0 0.0]
+  if {![llength $choice]} {
+    utl::warn FLW 42 [format "%s is %.1f ps deep and stays where it hangs" $name $depth]
+    return
   }
-  set means [dict create]
-  dict for {leaf times} $arrivals {
-    dict set means $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  return $means
-}
 
-# Two buffers ahead of a leaf's clock input, as {half tap}
-proc leaf_leg {leaf pin name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-  set input [$leaf findITerm $pin]
+  set old [$input getNet]
   $input disconnect
-  set net [odb::dbNet_create $block clknet_leaf_${name}_half]
-  $net setSigType CLOCK
-  $input connect $net
-  set half [odb::dbInst_create $block $master clkbuf_leaf_${name}_half]
-  [$half findITerm Y] connect $net
-  set net [odb::dbNet_create $block clknet_leaf_${name}_tap]
-  $net setSigType CLOCK
-  [$half findITerm A] connect $net
-  set tap [odb::dbInst_create $block $master clkbuf_leaf_${name}_tap]
-  [$tap findITerm Y] connect $net
-  foreach buffer [list $half $tap] {
-    $buffer setLocation {*}[$leaf getLocation]
-    $buffer setPlacementStatus PLACED
+  $input connect [place_clock_buffer $::trunk_buffer clkbuf_hang_$name [lindex $choice 1 2] {*}[lrange [lindex $choice 1] 0 1]]
+  set leg [$block findInst clkbuf_hang_$name]
+  set kept {}
+  for {set round 1} {$round <= 2} {incr round} {
+    lassign $choice estimate tap distance
+    estimate_parasitics -placement
+    set latest [tcl::mathfunc::max {*}[dict get [subtree_arrivals] $name]]
+    if {$latest <= $target && (![llength $kept] || $latest > [lindex $kept 0])} {
+      set kept [list $latest $tap]
+    }
+    set overhead [expr {$latest - [lindex $tap 3] - $depth}]
+    set next [deepest_tap $own $x $y $target $depth $overhead $distance]
+    if {![llength $next] || [lindex $next 1 4] eq [lindex $tap 4]} break
+    set choice $next
+    [$leg findITerm A] disconnect
+    [$leg findITerm A] connect [lindex $choice 1 2]
+    $leg setLocation {*}[lrange [lindex $choice 1] 0 1]
   }
-  return [list $half $tap]
-}
 
-# A tree buffer left without loads goes, and so do those above it
-proc remove_unloaded_clock_buffers {net} {
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} return
-    set above [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
+  if {![llength $kept]} {
+    set net [$input getNet]
+    odb::dbInst_destroy $leg
     odb::dbNet_destroy $net
-    set net $above
+    $input connect $old
+    utl::warn FLW 42 [format "%s is %.1f ps deep and stays where it hangs" $name $depth]
+    return
   }
+  lassign $kept latest tap
+  [$leg findITerm A] disconnect
+  [$leg findITerm A] connect [lindex $tap 2]
+  $leg setLocation {*}[lrange $tap 0 1]
+  utl::info FLW 43 [format "%s (%.1f ps deep) hangs on %s, latest register %.1f ps" \
+    $name $depth [lindex $tap 4] $latest]
 }
 
-proc balance_leaf_pass {pass} {
+proc hang_branches {target} {
   estimate_parasitics -placement
-  set mean [flop_clock_mean]
-  set means [leaf_means]
-
-  # Inner nodes of the tree only, so that no leaf hangs below itself
+  set below [subtree_arrivals]
   set taps {}
-  foreach tap [tree_taps] {
-    set driver ""
-    foreach iterm [[lindex $tap 2] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+  foreach name $::trunk_buffers {
+    set inst [[ord::get_db_block] findInst $name]
+    lappend taps [list {*}[$inst getLocation] [[$inst findITerm Y] getNet] \
+      [pin_arrival [get_pins $name/Y]] $name]
+  }
+  dict for {branch net} $::branch_nets {
+    hang_branch $branch [[net_driver $net] getName] $below $taps $target
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Delay pads
+# ---------------------------------------------------------------------------
+# Each branch is delayed from the top down: a buffer or gate whose latest
+# register is early by at least one delay buffer gets that many ahead of
+# its input, and the buffers and gates below it are then judged with that
+# delay added.
+proc clock_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master] || [regexp {^(BUF|INV|CKINV)} $master]} {
+      lappend children $iterm
+    }
+  }
+  return $children
+}
+
+proc pad_subtree {iterm below target shift} {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {![dict exists $below $name]} return
+  set latest [expr {[tcl::mathfunc::max {*}[dict get $below $name]] + $shift}]
+  set count [expr {int(floor(($target - $latest) / $::delay_step + 0.3))}]
+  if {$count > 0} {
+    delay_pin $iterm $count
+    set shift [expr {$shift + $count * $::delay_step}]
+    incr ::padded $count
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  foreach child [clock_children [$output getNet]] {
+    pad_subtree $child $below $target $shift
+  }
+}
+
+# ---------------------------------------------------------------------------
+# SRAM legs
+# ---------------------------------------------------------------------------
+# Each SRAM leads the registers' target so that its 50 ps of hold on every
+# input is met at FF without buffers. Its leg of two buffers hangs on the
+# nearest buffer of the strip's ungated tree that is early enough, and
+# delay buffers beside the pin make up the rest, in two rounds.
+set sram_clock_lead 100.0
+set sram_leg        90.0
+
+# Buffers of the strip's tree that no gate lies above, as {x y net arrival}
+proc strip_taps {} {
+  set taps {}
+  set nets [list [[[[ord::get_db_block] findInst clkbuf_strip] findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend nets $output
+      if {[[$inst getMaster] getName] ne $::clock_buffer} continue
+      set arrival [pin_arrival [get_pins [$inst getName]/Y]]
+      if {$arrival ne ""} {
+        lappend taps [list {*}[$inst getLocation] $output $arrival]
       }
     }
-    if {[dict exists $means [list [$driver getName] A]]} continue
-    lappend taps $tap
   }
+  return $taps
+}
 
-  set leaves {}
-  set index 0
-  dict for {key leaf_mean} $means {
-    lassign $key name pin
-    set lag [expr {$leaf_mean - $mean}]
-    if {abs($lag) <= $::leaf_tolerance} continue
-    set leaf [[ord::get_db_block] findInst $name]
-    set target [expr {[pin_arrival [get_pins $name/$pin]] - $lag}]
-    lassign [$leaf getLocation] x y
-    set buffers [leaf_leg $leaf $pin ${pass}_$index]
-    set tap [nearest_tap $taps $x $y $target 50.0 0.0]
-    if {![llength $tap]} {
-      error "clock: no tree net within $::macro_tap_reach um of $name"
-    }
-    connect_tap $buffers $tap $x $y
-    lappend leaves [list $leaf $pin $buffers $target $x $y $tap {} 1e9]
-    incr index
-  }
-  utl::info FLW 45 [format "Pass %d: %d leaves miss the flops' mean (%.1f ps) by more than %.1f ps" \
-    $pass [llength $leaves] $mean $::leaf_tolerance]
-
-  for {set round 1} {$round <= 3} {incr round} {
-    estimate_parasitics -placement
-    set next {}
-    foreach leaf $leaves {
-      lassign $leaf inst pin buffers target x y tap best best_error
-      set arrival [pin_arrival [get_pins [$inst getName]/$pin]]
-      set error [expr {abs($arrival - $target)}]
-      if {$error < $best_error} {
-        set best $tap
-        set best_error $error
-      }
-      if {$round < 3} {
-        set overhead [expr {$arrival - [lindex $tap 5]}]
-        set tap [nearest_tap $taps $x $y $target $overhead [lindex $tap 4]]
-      } else {
-        set tap $best
-      }
-      connect_tap $buffers $tap $x $y
-      lappend next [list $inst $pin $buffers $target $x $y $tap $best $best_error]
-    }
-    set leaves $next
-  }
-
-  set errors {}
-  foreach leaf $leaves {
-    lappend errors [format %.0f [lindex $leaf 8]]
-  }
-  utl::info FLW 46 "Pass $pass: leaf errors after three rounds (ps): [lsort -integer $errors]"
-
+proc hang_srams {target} {
   set block [ord::get_db_block]
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1} {
-      lappend names [$net getName]
-    }
-  }
-  foreach name $names {
-    remove_unloaded_clock_buffers [$block findNet $name]
-  }
-}
-
-proc balance_leaves {} {
-  balance_leaf_pass 1
-  balance_leaf_pass 2
-}
-
-# Every macro is hung at once and measured, then hung again with the
-# overhead of its own buffers and wire known. After three rounds each keeps
-# the tap that came nearest its target.
-proc after_clock_tree {} {
-  balance_clock_gates
-  balance_leaves
-  estimate_parasitics -placement
-  set mean [flop_clock_mean]
-  set latency [tile_clock_latency ss]
-  set taps [tree_taps]
-  utl::info FLW 41 [format "Registers at %.1f ps on average, tile latency %.1f ps, %d taps" \
-    $mean $latency [llength $taps]]
-
-  set macros {}
+  set taps [strip_taps]
+  set strip [[[$block findInst clkbuf_strip] findITerm Y] getNet]
+  set legs {}
   set index 0
-  foreach iterm $::macro_clock_pins {
-    if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} {
-      set target [expr {$mean - $latency}]
-    } else {
-      set target [expr {$mean - $::sram_clock_lead}]
-    }
+  foreach iterm $::sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
-    set buffers [macro_clock_buffers $iterm $index]
-    set tap [nearest_tap $taps $x $y $target 75.0 0.0]
-    if {![llength $tap]} {
-      error "clock: no ungated tree net within $::macro_tap_reach um of [[$iterm getInst] getName]"
+    set nearest {}
+    foreach tap $taps {
+      lassign $tap tap_x tap_y net arrival
+      if {$arrival > $target - $::sram_leg} continue
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $net $tap_x $tap_y]
+      }
     }
-    connect_tap $buffers $tap $x $y
-    lappend macros [list $iterm $buffers $target $x $y $tap {} 1e9]
+    if {![llength $nearest]} {
+      error "clock: no buffer of the strip's tree is early enough for [[$iterm getInst] getName]"
+    }
+    lassign $nearest distance net tap_x tap_y
+    set far [place_clock_buffer $::clock_buffer clkbuf_macro${index}_tap $net $tap_x $tap_y]
+    lassign [beside_pin $iterm] pin_x pin_y
+    $iterm connect [place_clock_buffer $::clock_buffer clkbuf_macro${index}_pin $far $pin_x $pin_y]
+    lappend legs [list $iterm [$block findInst clkbuf_macro${index}_pin]]
     incr index
   }
 
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 2} {incr round} {
+    detailed_placement
     estimate_parasitics -placement
-    set next {}
-    foreach macro $macros {
-      lassign $macro iterm buffers target x y tap best best_error
+    foreach leg $legs {
+      lassign $leg iterm near
       set arrival [pin_arrival [get_pins [[$iterm getInst] getName]/clk]]
-      set error [expr {abs($arrival - $target)}]
-      if {$error < $best_error} {
-        set best $tap
-        set best_error $error
+      set count [expr {int(floor(($target - $arrival) / $::delay_step + 0.5))}]
+      if {$count > 0} {
+        delay_pin [$near findITerm A] $count
       }
-      if {$round < 3} {
-        set overhead [expr {$arrival - [lindex $tap 5]}]
-        set tap [nearest_tap $taps $x $y $target $overhead [lindex $tap 4]]
-      } else {
-        set tap $best
-      }
-      connect_tap $buffers $tap $x $y
-      lappend next [list $iterm $buffers $target $x $y $tap $best $best_error]
     }
-    set macros $next
+  }
+  estimate_parasitics -placement
+  foreach leg $legs {
+    set name [[[lindex $leg 0] getInst] getName]
+    utl::info FLW 47 [format "%s clock at %.1f ps, target %.1f ps" $name \
+      [pin_arrival [get_pins $name/clk]] $target]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# After the builder
+# ---------------------------------------------------------------------------
+proc after_clock_tree {} {
+  split_leaves
+  trim_tiles
+
+  # Branches hung on the trunk, which loads it a little, then the target
+  set latency [tile_clock_latency ss]
+  set ::branch_roots {}
+  dict for {branch net} $::branch_nets {
+    lappend ::branch_roots [[net_driver $net] getName]
+  }
+  hang_branches [expr {[mean [tile_arrivals]] + $latency}]
+  set arrivals [tile_arrivals]
+  foreach iterm $::tile_legs time $arrivals {
+    utl::info FLW 44 [format "%s clock at %.1f ps" [[$iterm getInst] getName] $time]
+  }
+  set target [expr {[mean $arrivals] + $latency}]
+  utl::info FLW 45 [format "Tiles at %.1f to %.1f ps, latency %.1f ps, registers' target %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $latency $target]
+
+  # Pads in rounds that correct what the last left, the last one legalized
+  for {set round 1} {$round <= 4} {incr round} {
+    if {$round == 4} {
+      detailed_placement
+    }
+    estimate_parasitics -placement
+    set below [subtree_arrivals]
+    set ::padded 0
+    foreach name $::branch_roots {
+      pad_subtree [[[ord::get_db_block] findInst $name] findITerm A] $below $target 0.0
+    }
+    utl::info FLW 46 "Round $round: $::padded delay buffers"
+  }
+  estimate_parasitics -placement
+  set below [subtree_arrivals]
+  foreach name $::branch_roots {
+    set times [dict get $below $name]
+    utl::info FLW 48 [format "%s: %d registers at %.1f to %.1f ps, mean %.1f ps" $name \
+      [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
   }
 
-  estimate_parasitics -placement
-  foreach macro $macros {
-    set iterm [lindex $macro 0]
-    set name [[$iterm getInst] getName]
-    if {![ungated_clock_net [$iterm getNet]]} {
-      error "clock: $name is not clocked from $::gate_balance_clock through buffers"
-    }
-    utl::info FLW 42 [format "%s clock at %.1f ps, target %.1f ps" $name \
-      [pin_arrival [get_pins $name/clk]] [lindex $macro 2]]
-  }
+  hang_srams [expr {$target - $::sram_clock_lead}]
 }
