@@ -215,14 +215,17 @@ G5     The rule for the window calls for W = 48 (31,899 cells in a     fixed: W 
                                                                        sequencer, whose tap count wrapped at 64,
                                                                        and the review cases ``early_next`` and
                                                                        ``r6_s21_r1`` cover the new corners
-G6     The top exceeds its cell limit, 64,006 against 54,000.          open (``signoff/pending``)
+G6     The top exceeded its cell limit, 64,006 against 54,000.         closed: the limit is now twice the planned
+                                                                       60,000 (specification 9)
 G7     The tile's hold slack at FF is +3.6 ps at sign-off, and flat    flat timing of the routed hierarchy not run
        timing of a hierarchy has read 4 to 6 ps worse than a block
        alone.
 G8     The top's placement stage placed its pins again by edge only,   fixed: the placement stage sets the top's
        so the per-row pin regions of the floorplan were lost.          regions again (commit e9c9fc6)
-G9     The top's clock tree reached about 1.2 ns of insertion,         tiles and SRAMs now hung at their targets;
-       because the tiles and the clock gates form one macro tree.      registers still 672 to 1,057 ps (P13)
+G9     The top's clock tree reached about 1.2 ns of insertion,         fixed on P38's placement: a trunk to the
+       because the tiles and the clock gates form one macro tree.      tiles and branches aimed at the tiles'
+                                                                       arrival plus their latency, registers 531
+                                                                       to 575 ps at SS (R6, not yet routed)
 G10    Mutants survived in the mutant runs of commits 0185135 (CI)     the saturation bound is now caught by the
        and 7af90d3, and again on commit c7adde1: the lower saturation  review case ``near_saturation``. The other
        bound of ``lane_accumulate`` with bit 8 inverted, an inverted   three change no specified output and are
@@ -244,10 +247,10 @@ G12    The arbiter clears its read word when a first-repetition        asserted,
                                                                        every top bench run, with 2,632 first stores
                                                                        and a scan read 1 cycle after one ends
                                                                        (section 5)
-G13    The port budgets count from the register at the tree's mean     open: the miss of P24 (-76.8 ps) comes from
-       arrival, but the tree balances each clock gate's branch on its  it, and a load enable in the RTL in place of
-       own, so a gate with few registers is clocked early: the result  the gate missed by more (P27,
-       stream's data register about 160 ps ahead of the mean (P27).    ``runs/top_placement.rst``)
+G13    The port budgets count from the register at the tree's mean     fixed on P38's placement: each gate stands at
+       arrival, but the tree balances each clock gate's branch on its  its registers' centroid and its branch is
+       own, so a gate with few registers is clocked early: the result  padded to the target, port registers within
+       stream's data register about 160 ps ahead of the mean (P27).    14.3 to 21.2 ps of their mean (R6, not routed)
 =====  ==============================================================  ==============================================
 
 4. Surviving mutants

@@ -80,3 +80,43 @@ and gave T8's verdict and figures::
   PASS  drc          3 of 3 items passed, 1252 s
   PASS  record       15 of 15 items passed, 0 s
   SIGNOFF PASS correlator_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+T12 is the tile at the 48-tap window (RTL of commit f4bda52), built in
+the main build folder at 8 threads through its first detailed route and
+at 6 threads from the global route on (commit 459bb75), whose hold
+repair on the global routes keeps 18 ps. Its first route kept the tree's
+10 ps there and left +2.9 ps of hold at FF on the extracted routes; with
+18 ps the extracted routes read +10.6 ps, for 3,707 more hold buffers
+(40,265 cells against 36,558). The outline follows from the synthesized
+area at 58% and 2.5:1: a die of 160.920 by 64.800 um with a core of
+158.760 by 62.640 um, against T11's 166.968 by 66.960 and 164.808 by
+64.800 um. The detailed route took 45 min at 6 threads and ended with no
+violation. A whole run of ``signoff run signoff/correlator_tile.toml
+--record -j 3`` took 13 min on a clean worktree of commit 459bb75 with
+the main build folder (its lock check had no lock folder to compare and
+stands not applicable; the lock of the working copy is that of commit
+f4bda52)::
+
+  PASS  slack        30 of 30 items passed, 343 s
+  PASS  drc          3 of 3 items passed, 778 s
+  PASS  mutants      2 of 2 items passed, 795 s
+  SIGNOFF PASS correlator_tile: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The figures of the run are given in the next table beside T11's.
+
+==============================  ==============  ==============
+Figure                          T11 (W = 64)    T12 (W = 48)
+==============================  ==============  ==============
+setup at SS                     +27.0 ps        +22.0 ps
+setup at TT / FF                -               +139.4 / +204.6 ps
+hold at SS / TT / FF            - / - / +3.6    +15.2 / +14.7 / +11.2 ps
+synthesized cells               34,417          31,899
+placed cells                    40,217          40,265
+flops                           8,099           7,555
+utilization                     57.42%          59.49%
+power at TT                     25.722 mW       24.474 mW
+IR drop                         0.43% (T8)      0.365%
+clock latency at SS             266.8 ps        274.6 ps (view 251.8)
+clock skew                      -               36.7 ps
+router violations, DRC, LVS     0, 0, pass      0, 0, pass
+==============================  ==============  ==============

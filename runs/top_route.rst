@@ -740,3 +740,42 @@ its obstruction boxes. The readout nets' guides shrank from 72,651 to
 With no overflow left, the repairs on the global routes (setup, hold and
 electrical) run again in the top's flow. No detailed route was run on
 these trials.
+
+P39 carried P39c's placement (``runs/top_placement.rst``) through the
+former tree stage, the global route with its repairs and the detailed
+route, at 8 threads in a trial build folder, on the tile of T12's first
+route (hold +2.9 ps at FF), so it cannot stand with the final tile. Its
+tree stage added 6,140 hold buffers and read -43.7 ps at SS and +4.8 ps at
+FF. The global route ended with no overflow, and after its repairs (384
+more hold buffers) read setup -16.6 ps at SS (TNS -19.1 ps) and hold
+-1.0 ps at FF. Its detailed route ran without a cap and was stopped at
+80% of its first iteration, 7,446 violations after 53 min, to give its
+cores to P40.
+
+P40 is the top of commit f862809 (the designed tree) on T12's final tile,
+built with ``make promontory-route`` in a trial build folder whose tile is
+the main one: synthesis 1 min 19 s, floorplan 25 s and placement 7 min 1 s
+at 7 threads, tree 7 min 12 s, global route with repairs 9 min 16 s, and
+the detailed route at 14 threads. The stages' figures are given in the
+next table beside P38's and P39's.
+
+==============================  ==============  ==============  ==============
+Figure                          P38             P39             P40
+==============================  ==============  ==============  ==============
+placed setup at SS (TNS)        -24.3 ps        -34.8 ps        -32.8 ps
+                                (-70.6 ps)      (-394.8 ps)     (-113.1 ps)
+tree: hold buffers              7,389           6,140           1,798
+tree: setup SS / hold FF        -52.2 / -7.9    -43.7 / +4.8    -7.1 / +4.9
+tree: registers at SS (ps)      -               -               532.0 to 565.2
+cells after the tree            -               86,939          82,781
+global route overflow           2,486           0               0
+global route setup SS (TNS)     -115.6 ps       -16.6 ps        -1.6 ps
+                                (-22.43 ns)     (-19.1 ps)      (-3.1 ps)
+global route hold at FF         -38.9 ps        -1.0 ps         +4.8 ps
+wire length                     1,006,100 um    947,568 um      927,201 um
+==============================  ==============  ==============  ==============
+
+P40's tree hung the tiles at 291.4 to 304.9 ps (the tile's view gives
+251.8 ps of latency) and aimed the registers at 549.5 ps, which its five
+branches reached at 532.0 to 565.2 ps with 872 delay buffers in four
+rounds. The SRAMs were hung at 442.8 to 462.3 ps against 449.5 ps.
