@@ -9,7 +9,7 @@ Promontory-CE run table
 1. Runs
 =======
 
-Every run below was made on 2026-12-20 (P31 to P38 and T11 on 2026-12-21) from
+Every run below was made on 2026-12-20 (P31 to P40 and T11 to T12 on 2026-12-21) from
 the committed flow of its time, with the thread count given. Timing is at
 SS (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at FF
 with 8 ps. Utilization follows
@@ -81,6 +81,19 @@ P38   promontory          clock tree      -52.2       -54           -7.9        
 P38   promontory          global route    -115.6      -22,425       -38.9       2,486     -       88,107  -          top_route
 P38   promontory          detailed route  -           -             -           -         14,909  -       -          top_route
 P38   promontory          final           -160.1      -9,632        -48.7       -         -       88,107  -          top_route
+T12   correlator_tile     placement       -3.2        -30           +5.0        -         -       31,619  51.47      tile_signoff
+T12   correlator_tile     clock tree      0.0         0             +9.8        -         -       36,400  56.65      tile_signoff
+T12   correlator_tile     global route    0.0         0             +17.1       0         -       40,265  59.49      tile_signoff
+T12   correlator_tile     final           +23.7       0             +10.6       0         0       40,265  59.49      tile_signoff
+T12   correlator_tile     sign-off        +22.0       0             +11.2       0         0       40,265  59.49      tile_signoff
+P39a  promontory          placement       -182.1      -4,637        -           -         -       79,033  -          top_placement
+P39b  promontory          placement       -557.3      -98,984       -           -         -       -       -          top_placement
+P39c  promontory          placement       -34.8       -395          -6.9        -         -       77,229  -          top_placement
+P39   promontory          clock tree      -43.7       -200          +4.8        -         -       86,939  -          top_route
+P39   promontory          global route    -16.6       -19           -1.0        0         -       87,499  -          top_route
+P40   promontory          placement       -32.8       -113          -6.8        -         -       77,207  -          top_route
+P40   promontory          clock tree      -7.1        -8            +4.9        -         -       82,781  -          top_route
+P40   promontory          global route    -1.6        -3            +4.8        0         -       83,536  -          top_route
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -152,6 +165,16 @@ whose tile abstract leaves the supply straps out of its obstructions,
 built in a trial build folder from T11's tile with the new final stage
 (placement 1 thread, tree and global route 8, detailed route and final
 stage 10).
+
+T12 is the tile at the 48-tap window (commits f4bda52 and 459bb75, 8
+threads to its first route, 6 from the global route on), and its sign-off
+row is a whole run of the command with ``--record`` (3 cores). P39a to
+P39c are placements of the top at that window on the tile of T12's first
+route, in a trial build folder at 8 threads, and P39 carried P39c through
+the former tree stage and the global route; its detailed route was
+stopped within its first iteration. P40 is the top of commit f862809 on
+T12's final tile (7 threads to the global route, 14 for the detailed
+route). P39 and P40 read the global route's figures after its repairs.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

@@ -285,6 +285,9 @@ the last XOR). The regions (``odb::dbRegion_create`` with a group per
 chain) kept each engine beside its SRAM, but the sorter in the middle
 compares the results of all eight engines in one cycle, and the engines
 at the strip's ends lie 150 um from it; the run was stopped in its setup
-repair. P39c is carried on.
+repair. P39c is carried on. The picture below is P40's placement, made
+the same way as P39c's on the final tile: the chain units (yellow) fill the
+strip's columns and its band, and chain 1's unit reaches down the column
+channel.
 
 .. image:: images/promontory_place.png
