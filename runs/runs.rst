@@ -94,6 +94,8 @@ P39   promontory          global route    -16.6       -19           -1.0        
 P40   promontory          placement       -32.8       -113          -6.8        -         -       77,207  -          top_route
 P40   promontory          clock tree      -7.1        -8            +4.9        -         -       82,781  -          top_route
 P40   promontory          global route    -1.6        -3            +4.8        0         -       83,536  -          top_route
+P40   promontory          detailed route  -           -             -           -         0       83,536  -          top_route
+P40   promontory          final           -28.5       -72           -8.9        -         -       83,536  -          top_route
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only

@@ -779,3 +779,28 @@ P40's tree hung the tiles at 291.4 to 304.9 ps (the tile's view gives
 251.8 ps of latency) and aimed the registers at 549.5 ps, which its five
 branches reached at 532.0 to 565.2 ps with 872 delay buffers in four
 rounds. The SRAMs were hung at 442.8 to 462.3 ps against 449.5 ps.
+
+P40's detailed route ran at 14 threads with no iteration cap and ended
+with no violation after 39 iterations, in 1 h 52 min 37 s (pin access
+1 min 39 s, the first iteration 36 min, the second 45 min beside a CI run
+of 4 threads, every later one under 3 min)::
+
+  14945 1325 551 52 12 11 11 10 6 6 6 6 4 4 5 4 4 4 2 2 2 2 2 2 2 2 2 2 2 2 1 1 1 1 1 1 1 1 0
+  [INFO DRT-0198] Complete detail routing.
+
+From placement to the routed database P40 took 2 h 16 min (placement
+7 min, tree 7 min, global route 9 min, detailed route 1 h 53 min), where
+P38's single capped iteration alone took 1 h 29 min and left 14,909.
+
+P40's final stage (``make promontory-final THREADS=14``, 1 min 48 s)
+filled the top and extracted its parasitics. Its timing on them reads
+setup -28.5 ps at SS (TNS -71.5 ps, all at the correlation outputs, worst
+``corr_data[549]``) and hold -8.9 ps at FF (TNS -141.2 ps, at the sample
+corridors' registers, worst ``g_corridor[5]``'s ``sample_register[52]``),
+with hold +16.4 ps at SS, 83,536 cells and 12,139 flops, of which 95.3%
+RVT and 4.6% LVT cells. P37 read -90.5 ps and -100.8 ps, and P38
+-160.1 ps and -48.7 ps. No repair follows the route, no views or GDS were
+written, and no sign-off run was made on P40::
+
+  corr_data[549] (output)               987.51 1016.05  -28.54 (VIOLATED)
+  g_corridor[5].g_sample_stage.sample_register[52]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  335.83  326.92   -8.91 (VIOLATED)
