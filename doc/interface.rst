@@ -239,11 +239,15 @@ The slave takes an address phase when ``hsel``, ``hready`` and ``htrans[1]``
 are high. NONSEQ and SEQ are treated alike. IDLE and BUSY get a zero-wait
 OKAY response. The slave handles one transfer at a time and crosses it to
 the compute domain, driving ``hreadyout`` low until the compute half
-answers. A register transfer typically takes four to six ``hclk`` cycles and
-completes within 16. A read of an SRAM window can also wait while its SRAM
-serves requests of higher priority (section 8.1). Write data are taken from
-``hwdata`` in the data phase. Read data are valid on ``hrdata`` in the last
-cycle of an OKAY response.
+answers. A register transfer typically has five to seven wait states, and
+at most 16. At the periods of section 2, a transfer whose address phase
+follows two or more idle bus cycles has five. One whose address phase comes
+in the last cycle of the previous transfer, or one cycle after it, can wait
+one or two cycles more, because its request is raised only once the previous
+acknowledge has crossed back low. The first transfer after ``hresetn`` and a
+read of an SRAM window can wait longer (sections 8.1 and 9.2). Write data are
+taken from ``hwdata`` in the data phase. Read data are valid on ``hrdata`` in
+the last cycle of an OKAY response.
 
 ``hburst``, ``hprot`` and ``hmastlock`` are not used. Address bits 31 to 16
 are ignored, so the map repeats every 64 KB within the slave's select.
@@ -418,10 +422,10 @@ The join window runs over the 16 cycles after the opening start. Starts in
 the cycle of the opening start open the field together with it, so a start
 joins when it comes 0 to 16 cycles after the opening one. When the window
 ends, the chains of the latched mask that have not joined leave the field,
-and ``STATUS.MISSING`` is set if there are any. Seen at the west port, a
-start on chain b in cycle p(b) joins a field opened by chain a in cycle p(a)
-when p(b) + odd(b) - p(a) - odd(a) lies between 0 and 16, where odd(c) is 1
-for an odd chain and 0 for an even one.
+and ``STATUS.MISSING`` is set if there are any. The marks of every chain
+take the same 12 cycles from the west port (section 7.1), so a start on chain
+b whose group is at the west port in cycle p(b) joins a field opened by chain
+a in cycle p(a) when p(b) - p(a) lies between 0 and 16.
 
 A dropped start runs a drop window over the 16 cycles after it, and a later
 drop restarts it. An abort does not end a drop window. A dropped start
@@ -658,10 +662,10 @@ Port                   Dir   Width  In reset     Budget    Function
 ``sample_first``       in    1      ignored      420 ps    group holds sample 0 of a field
 ``corr_data``          out   80     unspecified  460 ps    correlation group (section 4.2)
 ``corr_valid``         out   1      0            460 ps    correlation group valid
-``response_select``    in    4      read         220 ps    response word to read
-``response_data``      out   136    unspecified  220 ps    selected response word
-``response_done``      out   1      0            220 ps    a subfield response is complete
-``response_start``     out   1      0            220 ps    a field's first group has been
+``response_select``    in    4      read         440 ps    response word to read
+``response_data``      out   136    unspecified  440 ps    selected response word
+``response_done``      out   1      0            440 ps    a subfield response is complete
+``response_start``     out   1      0            440 ps    a field's first group has been
                                                            correlated
 ``scan_en``            in    1      used         360 ps    scan shift enable
 ``test_mode``          in    1      used         360 ps    test mode, 0 in ``func``

@@ -348,9 +348,13 @@ from a tile to the engine is too long for the field rules to follow it in
 one cycle at 888 ps. An even chain's pulses take a second register, to match
 the one that an odd chain's samples take ahead of its tile. The field
 control therefore sees every chain's pulses 12 cycles after their group is
-at the west port. The windows below are counted alike at the west port: a
-start joins or is dropped when it comes 1 to 16 cycles after the start that
-opened the window. The engine states are listed in the next table.
+at the west port, and the windows below are counted alike there. A window
+runs over the 16 cycles after the start that opens it. Starts in the same
+cycle as the opening start of a field open the field with it, so a start
+joins when it comes 0 to 16 cycles after the opening one. A start 1 to 16
+cycles after a dropped one is dropped, and a start in the same cycle as a
+dropped one is decided on its own. The engine states are listed in the next
+table.
 
 ===========  ====================================================
 State        Meaning
@@ -574,10 +578,10 @@ at 10 ns, ``scan_en`` is 1 and every clock gate is open.
 The slave takes one transfer at a time. Every transfer crosses to the
 compute domain by a request/acknowledge handshake through two-stage
 synchronizers, with address and data held until acknowledged. The slave
-inserts wait states (``hreadyout`` low) until the compute half answers,
-typically five to seven ``hclk`` cycles. ``htrans`` IDLE and BUSY get a
-zero-wait OKAY. NONSEQ and SEQ are treated alike, and ``hburst``,
-``hprot`` and ``hmastlock`` are not used.
+inserts wait states (``hreadyout`` low) until the compute half answers. A
+register transfer typically has five to seven wait states, and at most 16.
+``htrans`` IDLE and BUSY get a zero-wait OKAY. NONSEQ and SEQ are treated
+alike, and ``hburst``, ``hprot`` and ``hmastlock`` are not used.
 
 A transfer gets the two-cycle ERROR response when its size is not a word
 (``hsize`` other than 2), its address is not word aligned, the address maps

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. tile_signoff.rst : tile sign-off runs T7 to T11
+.. tile_signoff.rst : tile sign-off runs T7 to T12
 .. ===========================================================================
 
 =============================
-Tile sign-off, runs T7 to T11
+Tile sign-off, runs T7 to T12
 =============================
 
 T7 ran every check of ``signoff run signoff/correlator_tile.toml -j 6`` on

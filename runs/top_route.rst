@@ -801,7 +801,9 @@ with hold +16.4 ps at SS, 83,536 cells and 12,139 flops, of which 95.3%
 RVT and 4.6% LVT cells. P37 read -90.5 ps and -100.8 ps, and P38
 -160.1 ps and -48.7 ps. No repair follows the route. ``make promontory``
 then wrote its three timing views and its GDS (237 cells, the SRAMs left
-as black boxes), and no sign-off run was made on P40::
+as black boxes). No whole sign-off run was made on P40, but three partial
+runs of the command (``--only``) read its layout, and
+``runs/top_repair.rst`` records them. The final stage's worst paths are::
 
   corr_data[549] (output)               987.51 1016.05  -28.54 (VIOLATED)
   g_corridor[5].g_sample_stage.sample_register[52]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  335.83  326.92   -8.91 (VIOLATED)
