@@ -366,7 +366,18 @@ utl::info FLW 90 "[llength $changed] nets of both rounds to route"
 # Detailed route
 # The router can stop with DRT-1231 (a pin without access point) on a net
 # that no repair touched. The wires of every such net are destroyed and
-# the route runs again.
+# the route runs again. On the top each start costs a whole route, and
+# pin_access finds every pin reachable ahead of it, so a block that sets
+# repair_route_all routes every signal net again from its guides.
+if {[info exists repair_route_all] && $repair_route_all} {
+  set signal_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend signal_nets [$net getName]
+    }
+  }
+  utl::info FLW 97 "Wires of [destroy_wires $signal_nets] signal nets destroyed, to be routed from their guides"
+}
 set attempts 3
 while {[llength $changed]} {
   set failed [catch {

@@ -318,6 +318,11 @@ set repair_setup_margin 0
 set repair_hold_margin $hold_margin
 set port_wire_length  80
 set port_wire_buffer  BUFx4_ASAP7_75t_R
+# P41 stopped twice on DRT-1231 in an incremental detailed route, at pins
+# that no repair touched, and one incremental route of the top costs as
+# much as a fresh one (P41a). The repair's route starts again from the
+# guides for every signal net.
+set repair_route_all 1
 
 # The incremental global route of the repairs reads the layers as the
 # global route stage did: the upper layers' adjustments, and the tile as a
