@@ -98,7 +98,7 @@ $$(eval $$(call openroad_stage,$(1),final,repair/$(1).odb,flow/finish.tcl,))
 $(1)-views: $$(foreach corner,ss tt ff,$$($(1)_OUT)/views/$(1)_$$(corner).lib)
 $$(eval $$(call view_rules,$(1),final,views))
 $(1)-gds: $$($(1)_OUT)/final/$(1).gds
-$$(eval $$(call gds_rule,$(1),final))
+$$(eval $$(call gds_rule,$(1),final,$(1)_MACRO_GDS))
 
 # Pictures of the placed and routed layout
 # The stamps come from a pattern rule, so make would delete them as
@@ -120,25 +120,26 @@ clean-$(1):
 	rm -rf $$($(1)_OUT)
 endef
 
-# $(call view_rules,BLOCK,STAGE,FOLDER): timing views of a stage's
-# database and parasitics in FOLDER, one corner a session
+# $(call view_rules,BLOCK,STAGE,FOLDER,FILES,ENV): timing views of a
+# stage's database and parasitics in FOLDER, one corner a session, with the
+# extra inputs named by the variable FILES
 define view_rules
 $$($(1)_OUT)/$(3)/inputs.sha: $$($(1)_OUT)/$(2)/$(1).odb FORCE
-	$$(call stamp,$$@,$$< $$($(1)_OUT)/$(2)/$(1).spef flow/views.tcl $$($(1)_FILES),$$($(1)_SETUP),$(SECTIONS_$(2)),$$(OPENROAD_VERSION))
+	$$(call stamp,$$@,$$< $$($(1)_OUT)/$(2)/$(1).spef flow/views.tcl $$($(1)_FILES) $$($(4)),$$($(1)_SETUP),$(SECTIONS_$(2)),$$(OPENROAD_VERSION))
 $$($(1)_OUT)/$(3)/$(1)_%.lib: $$($(1)_OUT)/$(3)/inputs.sha
-	$$($(1)_ENV) FLOW_VIEW_STAGE=$(2) FLOW_VIEW_DIR=$$(@D) FLOW_CORNER=$$* $(OPENROAD) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -20 $$(@D)/views_$$*.log; exit 1; }
+	$$($(1)_ENV) $(5) FLOW_VIEW_STAGE=$(2) FLOW_VIEW_DIR=$$(@D) FLOW_CORNER=$$* $(OPENROAD) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -20 $$(@D)/views_$$*.log; exit 1; }
 endef
 
-# $(call gds_rule,BLOCK,STAGE): GDS of a stage's DEF with the kit's cells as
-# instances, and the block's macros from their own layouts, or left empty
-# where they have none
+# $(call gds_rule,BLOCK,STAGE,MACRO_GDS): GDS of a stage's DEF with the
+# kit's cells as instances, and the block's macros from the layouts that
+# the variable MACRO_GDS names, or left empty where they have none
 define gds_rule
 $$($(1)_OUT)/$(2)/gds.sha: $$($(1)_OUT)/$(2)/$(1).odb FORCE
-	$$(call stamp,$$@,$$($(1)_OUT)/$(2)/$(1).def flow/gds.py $$($(1)_MACRO_GDS),/dev/null,,$$($(1)_BLACKBOXES))
+	$$(call stamp,$$@,$$($(1)_OUT)/$(2)/$(1).def flow/gds.py $$($(3)),/dev/null,,$$($(1)_BLACKBOXES))
 $$($(1)_OUT)/$(2)/$(1).gds: $$($(1)_OUT)/$(2)/gds.sha
 	klayout -zz -rd tech=$$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$$(KIT)/lef/asap7_tech_1x_201209.lef $$(foreach vt,R L SL,$$(KIT)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef)" \
-	  -rd gds="$$(foreach vt,R L SL,$$(KIT)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds) $$($(1)_MACRO_GDS)" \
+	  -rd gds="$$(foreach vt,R L SL,$$(KIT)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds) $$($(3))" \
 	  -rd blackboxes="$$($(1)_BLACKBOXES)" \
 	  -rd design=$$($(1)_OUT)/$(2)/$(1).def -rd top=$(1) -rd out=$$@ \
 	  -r flow/gds.py > $$(@D)/gds.log 2>&1 || { tail $$(@D)/gds.log; rm -f $$@; exit 1; }
@@ -146,24 +147,26 @@ endef
 
 # $(call leakage_flow,BLOCK): threshold-voltage swaps on the final
 # database, one mode a session, then the finish of the swapped database,
-# its leakage record at TT, its views and its GDS, under build/BLOCK/leakage
+# its leakage record at TT, its views and its GDS, under build/BLOCK/leakage.
+# A block with macros reads their recovered views, BLOCK_LEAKAGE_FILES, and
+# their recovered layouts, BLOCK_LEAKAGE_MACRO_GDS.
 define leakage_flow
 .PHONY: $(1)-leakage
 $(1)-leakage: $$($(1)_OUT)/leakage/leakage_tt.rpt $$($(1)_OUT)/leakage/$(1).gds \
               $$(foreach corner,ss tt ff,$$($(1)_OUT)/leakage/views/$(1)_$$(corner).lib)
 
-$$($(1)_OUT)/leakage/inputs.sha: $$($(1)_OUT)/final/$(1).odb FORCE
-	$$(call stamp,$$@,$$< $$($(1)_OUT)/final/$(1).spef flow/leakage.tcl flow/finish.tcl $$($(1)_FILES),$$($(1)_SETUP),$(SECTIONS_leakage),$$(OPENROAD_VERSION))
+$$($(1)_OUT)/leakage/inputs.sha: $$($(1)_OUT)/final/$(1).odb $$($(1)_LEAKAGE_FILES) FORCE
+	$$(call stamp,$$@,$$< $$($(1)_OUT)/final/$(1).spef flow/leakage.tcl flow/finish.tcl $$($(1)_FILES) $$($(1)_LEAKAGE_FILES),$$($(1)_SETUP),$(SECTIONS_leakage),$$(OPENROAD_VERSION))
 $$($(1)_OUT)/leakage/$(1).odb: $$($(1)_OUT)/leakage/inputs.sha
 	rm -f $$@
-	time $$($(1)_ENV) FLOW_MODE=func $(OPENROAD) flow/leakage.tcl > $$(@D)/func.log 2>&1 || { tail -20 $$(@D)/func.log; exit 1; }
-	time $$($(1)_ENV) FLOW_MODE=shift $(OPENROAD) flow/leakage.tcl > $$(@D)/shift.log 2>&1 || { tail -20 $$(@D)/shift.log; exit 1; }
-	time $$($(1)_ENV) FLOW_FINISH_INPUT=leakage/shift FLOW_FINISH_STAGE=leakage $(OPENROAD) flow/finish.tcl > $$(@D)/finish.log 2>&1 || { tail -20 $$(@D)/finish.log; exit 1; }
+	time $$($(1)_ENV) FLOW_LEAKAGE=1 FLOW_MODE=func $(OPENROAD) flow/leakage.tcl > $$(@D)/func.log 2>&1 || { tail -20 $$(@D)/func.log; exit 1; }
+	time $$($(1)_ENV) FLOW_LEAKAGE=1 FLOW_MODE=shift $(OPENROAD) flow/leakage.tcl > $$(@D)/shift.log 2>&1 || { tail -20 $$(@D)/shift.log; exit 1; }
+	time $$($(1)_ENV) FLOW_LEAKAGE=1 FLOW_FINISH_INPUT=leakage/shift FLOW_FINISH_STAGE=leakage $(OPENROAD) flow/finish.tcl > $$(@D)/finish.log 2>&1 || { tail -20 $$(@D)/finish.log; exit 1; }
 $$($(1)_OUT)/leakage/leakage_tt.rpt: $$($(1)_OUT)/leakage/$(1).odb
-	$$($(1)_ENV) $(OPENROAD) flow/leakage.tcl > $$(@D)/record.log 2>&1 || { tail -20 $$(@D)/record.log; exit 1; }
+	$$($(1)_ENV) FLOW_LEAKAGE=1 $(OPENROAD) flow/leakage.tcl > $$(@D)/record.log 2>&1 || { tail -20 $$(@D)/record.log; exit 1; }
 
-$$(eval $$(call view_rules,$(1),leakage,leakage/views))
-$$(eval $$(call gds_rule,$(1),leakage))
+$$(eval $$(call view_rules,$(1),leakage,leakage/views,$(1)_LEAKAGE_FILES,FLOW_LEAKAGE=1))
+$$(eval $$(call gds_rule,$(1),leakage,$(1)_LEAKAGE_MACRO_GDS))
 endef
 
 # $(call openroad_stage,BLOCK,STAGE,INPUT,SCRIPT,ENV)
@@ -216,14 +219,14 @@ ci-early-promontory: $(BUILD)/promontory/synth/promontory.v
 # ---------------------------------------------------------------------------
 include checks/checks.mk
 
-# Every level to GDS and its hand-off views, and the tile's leakage
+# Every level to GDS and its hand-off views, and each level's leakage
 # recovery, then the sign-off command on each configuration and the
 # project's own checks. Each part runs whatever the others give, and the
 # target fails if any of them failed.
 .PHONY: signoff
-signoff: correlator_tile correlator_tile-leakage promontory
+signoff: correlator_tile correlator_tile-leakage promontory promontory-leakage
 	@failed=""; \
-	for level in correlator_tile correlator_tile.leakage promontory; do \
+	for level in correlator_tile correlator_tile.leakage promontory promontory.leakage; do \
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(THREADS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory checks THREADS=$(THREADS) || failed="$$failed checks"; \

@@ -47,9 +47,11 @@ checks-utilization:
 checks-channels:
 	@$(call check_log,env $(CHECK_ENV) CHECK_SCRIPT=checks/channels.tcl $(CHECK_OPENROAD),channels)
 
+# The leakage recoveries must hold the mix as well
 checks-vt-mix:
 	@status=0; for level in $(CHECK_LEVELS); do \
 	  $(call check_log,env $(CHECK_ENV) CHECK_SCRIPT=checks/vt_mix.tcl CHECK_BLOCK=$$level $(CHECK_OPENROAD),vt_mix_$$level) || status=1; \
+	  $(call check_log,env $(CHECK_ENV) CHECK_STAGE=leakage CHECK_SCRIPT=checks/vt_mix.tcl CHECK_BLOCK=$$level $(CHECK_OPENROAD),vt_mix_$${level}_leakage) || status=1; \
 	done; exit $$status
 
 # ---------------------------------------------------------------------------

@@ -26,13 +26,16 @@ proc flavour {master_name} {
   return [list $base $vt]
 }
 
-# Swap lists, one line a cell: instance, start master, swapped master
+# Swap lists, one line a cell: instance, start master, swapped master.
+# The fields are split at tabs, since a line read as a Tcl list loses the
+# backslashes of escaped instance names.
 proc read_swaps {file} {
   set swaps {}
   set handle [open $file]
   foreach line [split [read $handle] \n] {
-    if {[llength $line] == 3} {
-      lappend swaps $line
+    set fields [split $line \t]
+    if {[llength $fields] == 3} {
+      lappend swaps $fields
     }
   }
   close $handle

@@ -22,8 +22,16 @@ $(BUILD)/promontory/final/gds.sha: $(BUILD)/correlator_tile/final/correlator_til
 all: promontory
 
 # The sign-off configuration's power feed points, written from the
-# floorplan's M9 straps; the table is pasted into signoff/promontory.toml
+# floorplan's M9 straps; the table is pasted into signoff/promontory.common.toml
 .PHONY: promontory-bumps
 promontory-bumps: $(BUILD)/promontory/floorplan/power_sources.toml
 $(BUILD)/promontory/floorplan/power_sources.toml: $(BUILD)/promontory/floorplan/promontory.odb flow/promontory/bumps.tcl
 	$(promontory_ENV) FLOW_STAGE=floorplan $(OPENROAD) flow/promontory/bumps.tcl > $(@D)/bumps.log 2>&1 || { tail -20 $(@D)/bumps.log; exit 1; }
+
+# The top's leakage recovery, on the tile's recovered views and layout
+promontory_LEAKAGE_FILES     := $(BUILD)/correlator_tile/leakage/correlator_tile.lef \
+                                $(foreach corner,ss tt ff,$(BUILD)/correlator_tile/leakage/views/correlator_tile_$(corner).lib)
+promontory_LEAKAGE_MACRO_GDS := $(BUILD)/correlator_tile/leakage/correlator_tile.gds
+$(BUILD)/promontory/leakage/gds.sha: $(promontory_LEAKAGE_MACRO_GDS)
+$(BUILD)/correlator_tile/leakage/correlator_tile.lef: $(BUILD)/correlator_tile/leakage/correlator_tile.odb
+$(eval $(call leakage_flow,promontory))

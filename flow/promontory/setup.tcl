@@ -309,6 +309,22 @@ set image_groups {
 }
 
 # ---------------------------------------------------------------------------
+# Leakage
+# ---------------------------------------------------------------------------
+# Flavours from the highest threshold down, with the margins of the repair
+set leakage_vts          {R L SL}
+set leakage_setup_margin 10
+set leakage_hold_margin  $hold_margin
+set leakage_batch        64
+
+# The top ships with the tile's recovered views, so its recovery, finish
+# and views read those in place of the closed tile's.
+if {[info exists ::env(FLOW_LEAKAGE)]} {
+  set macro_liberty      [string map {/correlator_tile/views/ /correlator_tile/leakage/views/} $macro_liberty]
+  set view_macro_liberty [string map {/correlator_tile/views/ /correlator_tile/leakage/views/} $view_macro_liberty]
+}
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 # With a setup margin of 10 ps the repair ended with the result stream's
