@@ -628,12 +628,17 @@ top LEF abstract, netlist,  ``build/promontory/final/promontory``             ``
 SPEF, SDC, DEF              ``.lef``, ``.v``, ``.spef``, ``.sdc``, ``.def``
 top Liberty at SS, TT, FF   ``build/promontory/views/promontory``             ``promontory-views``
                             ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
+top ECO, all of the above   ``build/promontory/leakage/`` and its             ``promontory-leakage``
+                            ``views/`` folder, on the tile ECO's views
+top ECO leakage record      ``build/promontory/leakage/leakage_tt.rpt``       ``promontory-leakage``
 SDC per mode, both levels   ``constraints/``, one file per level and mode     in the repository
                             (``func``, ``shift``)
 ==========================  ================================================  ===============================
 
-``make signoff`` builds both levels and the tile's ECO and runs the sign-off
-command on each configuration and the project's own checks. The following
+``make signoff`` builds both levels and their ECOs and runs the sign-off
+command on each configuration and the project's own checks. The top's ECO
+is built and signed off with the tile ECO's views and GDS, which are the
+ones that the top ships with. The following
 points apply to the views.
 
 * The kit has one set of RC rules, and each level's one SPEF serves SS, TT
