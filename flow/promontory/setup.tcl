@@ -69,8 +69,8 @@ set synth_macro_liberty [list \
 # ---------------------------------------------------------------------------
 # Outline from the south-west corner, in um: the scan port margin, each row
 # of tiles with its corridor on its north side, then the SRAM strip
-# The tiles set the outline, 351.4 by 373.7 um with the tile's 167.0 by
-# 67.0 um abstract
+# The tiles set the outline, 339.3 by 380.4 um (P40) with the tile's
+# 160.9 by 64.8 um abstract (T12)
 set aspect_ratio      0.94
 set utilization       0.53
 set utilization_tolerance 0.02
