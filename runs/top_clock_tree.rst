@@ -2,9 +2,9 @@
 .. top_clock_tree.rst : top-level clock tree, runs P5 and P9 to P11
 .. ===========================================================================
 
-==================================
-Top-level clock tree, P5 to P11
-==================================
+=========================================
+Top-level clock tree, P5 and P9 to P11
+=========================================
 
 The top's clock reaches 10,900 registers, 128 clock gates, the eight tiles
 and the eight SRAMs. Nearly nine in ten registers sit behind a clock gate.

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. top_placement.rst : top-level placement runs P1 to P8 and P12
+.. top_placement.rst : top-level placement runs P1 to P12, P22 to P30 and P39a to P39c
 .. ===========================================================================
 
-=============================================
-Top-level placement, runs P1 to P8 and P12
-=============================================
+=================================================================
+Top-level placement, runs P1 to P12, P22 to P30 and P39a to P39c
+=================================================================
 
 Each run placed the top with the tile's views and eight SRAMs as macros
 (``make promontory-place THREADS=6``, with the tile's views held). The

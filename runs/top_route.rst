@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. top_route.rst : top-level clock tree and routing, runs P13 to P38
+.. top_route.rst : top-level clock tree and routing, runs P13 to P40
 .. ===========================================================================
 
 ============================================
-Top-level clock tree and routing, P13 to P38
+Top-level clock tree and routing, P13 to P40
 ============================================
 
 P13 is the top's clock tree on P12's placement (``make promontory-cts
@@ -426,16 +426,16 @@ a reach of 400 um it is 40 ps after its target. The figures of its stages
 are given in the next table, on placement parasitics up to the tree and on
 the global routes' parasitics after it.
 
-==============================  ===================  ===================
-Figure                          P31                  P34
-==============================  ===================  ===================
-placed setup at SS              -35.9 ps (P23)       -25.1 ps
-tree setup at SS, hold at FF    -45.9, +3.9 ps (P29) -122.3, +2.1 ps
-global route overflow           8,554                7,425
-overflow in the strip           most of the rest     0
-global route setup at SS        -232.5 ps            -132.3 ps
-global route hold at FF         -145.1 ps            -84.6 ps
-==============================  ===================  ===================
+==============================  ======================  ======================
+Figure                          P31                     P34
+==============================  ======================  ======================
+placed setup at SS              -35.9 ps (P23)          -25.1 ps
+tree setup at SS, hold at FF    -45.9, +3.9 ps (P29)    -122.3, +2.1 ps
+global route overflow           8,554                   7,425
+overflow in the strip           most of the rest        0
+global route setup at SS        -232.5 ps               -132.3 ps
+global route hold at FF         -145.1 ps               -84.6 ps
+==============================  ======================  ======================
 
 All the overflow of P34's global route lies over the tiles, on the
 vertical layers M5 and M7. Its detailed route was stopped after 1 h 21 min,
@@ -625,23 +625,23 @@ build folder). Its figures are given in the next table beside P37's, on
 placement parasitics up to the tree, on the global routes' parasitics at
 global route and on extracted parasitics at the final stage.
 
-==============================  ===================  ===================
-Figure                          P37                  P38
-==============================  ===================  ===================
-placed setup at SS              -25.4 ps             -24.3 ps
-tree setup at SS, hold at FF    -48.6, +4.5 ps       -52.2, -7.9 ps
-hold buffers of the tree stage  6,827                7,389
-global route overflow           7,010                2,486
-global route wire length        1,061,246 um         1,006,100 um
-global route setup at SS        -151.9 ps            -115.6 ps
-global route hold at FF         -104.6 ps            -38.9 ps
-detailed route violations       15,320               14,909
-  in the strip                  13,172               13,444
-  in channels and corridors     1,780                1,287
-  over the tiles                319                  146
-final setup at SS (TNS)         -90.5 ps (-11.80 ns) -160.1 ps (-9.63 ns)
-final hold at FF (TNS)          -100.8 ps (-35.42 ns) -48.7 ps (-24.67 ns)
-==============================  ===================  ===================
+==============================  ======================  ======================
+Figure                          P37                     P38
+==============================  ======================  ======================
+placed setup at SS              -25.4 ps                -24.3 ps
+tree setup at SS, hold at FF    -48.6, +4.5 ps          -52.2, -7.9 ps
+hold buffers of the tree stage  6,827                   7,389
+global route overflow           7,010                   2,486
+global route wire length        1,061,246 um            1,006,100 um
+global route setup at SS        -151.9 ps               -115.6 ps
+global route hold at FF         -104.6 ps               -38.9 ps
+detailed route violations       15,320                  14,909
+  in the strip                  13,172                  13,444
+  in channels and corridors     1,780                   1,287
+  over the tiles                319                     146
+final setup at SS (TNS)         -90.5 ps (-11.80 ns)    -160.1 ps (-9.63 ns)
+final hold at FF (TNS)          -100.8 ps (-35.42 ns)   -48.7 ps (-24.67 ns)
+==============================  ======================  ======================
 
 The trimmed abstract cut the overflow to a third, the violations over the
 tiles to less than half and the hold miss at FF by half, but the strip's
