@@ -78,7 +78,18 @@ $(1)-synth: $$($(1)_OUT)/synth/$(1).v
 $$(eval $$(call openroad_stage,$(1),floorplan,synth/$(1).v,flow/floorplan.tcl flow/$(1)/floorplan.tcl,))
 $$(eval $$(call openroad_stage,$(1),place,floorplan/$(1).odb,flow/place.tcl,))
 $$(eval $$(call openroad_stage,$(1),cts,place/$(1).odb,flow/cts.tcl flow/$(1)/clock.tcl,))
-$$(eval $$(call openroad_stage,$(1),groute,cts/$(1).odb,flow/route.tcl,FLOW_ROUTE=global))
+
+# Global route with its repairs, then, for a block that names a script in
+# BLOCK_GROUTE_SHIFT, a second session of the stage that repairs the shift
+# mode's hold on the same database
+$$($(1)_OUT)/groute/inputs.sha: $$($(1)_OUT)/cts/$(1).odb FORCE
+	$$(call stamp,$$@,$$($(1)_OUT)/cts/$(1).odb flow/route.tcl $$($(1)_GROUTE_SHIFT) $$($(1)_FILES),$$($(1)_SETUP),$(SECTIONS_groute),$$(OPENROAD_VERSION) FLOW_ROUTE=global)
+$$($(1)_OUT)/groute/$(1).odb: $$($(1)_OUT)/groute/inputs.sha
+	rm -f $$@
+	time $$($(1)_ENV) FLOW_ROUTE=global $(OPENROAD) flow/route.tcl > $$(@D)/groute.log 2>&1 || { tail -20 $$(@D)/groute.log; exit 1; }
+	$$(if $$($(1)_GROUTE_SHIFT),time $$($(1)_ENV) $(OPENROAD) $$($(1)_GROUTE_SHIFT) > $$(@D)/shift.log 2>&1 || { tail -20 $$(@D)/shift.log; rm -f $$@; exit 1; })
+$(1)-groute: $$($(1)_OUT)/groute/$(1).odb
+
 $$(eval $$(call openroad_stage,$(1),route,groute/$(1).odb,flow/route.tcl,FLOW_ROUTE=detailed))
 
 # Repair of the routed design: the routed database's parasitics, then one

@@ -46,7 +46,10 @@ set_input_delay {*}$compute -min 0   $samples
 # clk: east edge, correlation streams
 # ---------------------------------------------------------------------------
 set correlation [get_ports {corr_data[*] corr_valid[*]}]
-set_output_delay {*}$compute -max 400 $correlation
+# The flow's global route stage reads this budget to time the outputs with
+# its guard band.
+set correlation_output_delay 400
+set_output_delay {*}$compute -max $correlation_output_delay $correlation
 set_output_delay {*}$compute -min 0   $correlation
 
 # ---------------------------------------------------------------------------

@@ -3,6 +3,8 @@
 # ===========================================================================
 
 promontory_DESIGN ?= design.json
+# The shift mode's hold repair in a second session of the global route
+promontory_GROUTE_SHIFT := flow/promontory/route_shift.tcl
 $(eval $(call block_flow,promontory))
 
 # The tile is a hard macro of the top: its abstract and timing views are

@@ -197,7 +197,20 @@ set layer_adjustment  0.25
 # The detailed router runs to its own end. Capped at its first iteration,
 # it left 15,320 violations (P37) and 14,909 (P38) for sign-off to find.
 set route_iterations  64
-set route_hold_margin $hold_margin
+# Guard bands of the stage's repairs against the detailed route, which took
+# P40's setup at the correlation outputs from -1.6 ps on the global routes'
+# parasitics to -28.5 ps on the extracted wires, its hold at FF from +4.8
+# to -8.9 ps at the sample corridors' registers, and 39 pins on readout
+# words and scan inputs from under the 320 ps slew limit to up to 430.1 ps
+# (runs/top_repair.rst). The stage times the correlation outputs 30 ps
+# tighter than the constraints, repairs hold to 15 ps, and buffers each net
+# to 30% under its slew limit; the route stage reads the constraints as
+# written. The shift mode's hold, which the functional session does not
+# time, is repaired with the same margin in a second session of the stage
+# (flow/promontory/route_shift.tcl).
+set route_hold_margin   15
+set route_output_margin 30
+set route_slew_margin   30
 # Five rounds of overflow removal. Thirty left less overflow but pushed
 # nets into detours round the tiles: setup on the global routes' parasitics
 # read -947.2 ps after thirty rounds (P26) and -232.5 ps after five (P31).
@@ -240,6 +253,16 @@ proc before_global_route {} {
   repair_design
   detailed_placement
   set_case_analysis 0 [get_ports test_mode]
+
+  # The stage's guard bands: the correlation outputs timed tighter, and
+  # the repair of the global routes' slew with its margin
+  set_output_delay {*}$::compute -max [expr {$::correlation_output_delay + $::route_output_margin}] $::correlation
+  if {![llength [info commands ::flow_repair_design]]} {
+    rename ::repair_design ::flow_repair_design
+    proc ::repair_design {args} {
+      ::flow_repair_design -slew_margin $::route_slew_margin {*}$args
+    }
+  }
 
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
