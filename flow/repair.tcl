@@ -103,9 +103,18 @@ dict for {name value} $figures_before {
 }
 repair_step timing
 
-# Pins of every signal net, with the master, location and orientation of
+# A master's name without its threshold flavour. The flavours of a cell
+# share outline, pins and metal, so a swap between them moves no pin and
+# leaves every wire routable as it is.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
+  return $name
+}
+
+# Pins of every signal net, with the footprint, location and orientation of
 # each cell, so that a net whose pins were added, removed, moved or resized
-# shows a changed signature after the repairs
+# shows a changed signature after the repairs, and one whose cells only
+# changed flavour does not
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -113,7 +122,7 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]"
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
