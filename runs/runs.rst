@@ -10,7 +10,7 @@ Promontory-CE run table
 =======
 
 Every run below was made on 2026-12-20 (P31 to P40 and T11 to T12 on 2026-12-21, P40's
-sign-off, P41 and T12L on 2026-12-22) from
+sign-off, P41, P42, T12L, T13, T13L and P43 on 2026-12-22) from
 the committed flow of its time, with the thread count given. Timing is at
 SS (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at FF
 with 8 ps. Utilization follows
@@ -102,6 +102,15 @@ P41a  promontory          repair          +0.8        0             +5.0        
 P41b  promontory          repair          -25.4       -25           +5.0        -         -       83,797  -          top_repair
 P41   promontory          repair          +0.8        0             +5.0        -         204     83,798  -          top_repair
 T12L  correlator_tile     sign-off        +10.1       0             +11.1       0         0       40,265  59.49      leakage
+P42   promontory          repair          -           -             -           -         -       -       -          top_repair
+T13   correlator_tile     final           +23.7       0             +10.6       0         0       40,265  59.49      tile_signoff
+T13   correlator_tile     sign-off        +22.0       0             +11.2       0         0       40,265  59.49      tile_signoff
+T13L  correlator_tile     sign-off        +10.1       0             +11.1       0         0       40,265  59.49      leakage
+P43   promontory          placement       -32.8       -113          -6.8        -         -       77,207  -          top_repair
+P43   promontory          clock tree      -7.1        -8            +4.9        -         -       82,781  -          top_repair
+P43   promontory          global route    -0.1        -0            +6.5        0         -       86,357  -          top_repair
+P43   promontory          detailed route  -7.9        -46           +1.5        -         0       86,357  -          top_repair
+P43   promontory          repair          +2.2        0             +5.3        -         -       86,386  -          top_repair
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -196,7 +205,26 @@ route, and P41's route for both rounds had reached 204 violations after
 two iterations when it restarted (``runs/top_repair.rst``). T12L is the
 tile's leakage recovery on T12's final database (4 threads, a trial build
 folder, then rebuilt at 3 threads in the main one), with its own sign-off
-configuration in a whole run with ``--record``.
+configuration in a whole run with ``--record``. P42 is ``make
+promontory-repair`` with the route of every signal net from its guides
+(commit 6aa4a46) on P40's routed database; the session's machine was
+replaced during the second iteration of its detailed route, and no figure
+of it was kept.
+
+T13 and T13L rebuilt the tile and its leakage recovery on a new machine
+from commit 46bcacd (8 threads to the tree, 6 from the global route on,
+and 3 for the recovery), with whole sign-off runs with ``--record`` (3
+cores each, 13 min each); their figures and ``runs/signoff.csv`` rows
+equal T12's and T12L's. P43 is the top of commit 46bcacd on T13's tile,
+with guard bands in its global route stage (``runs/top_repair.rst``), in
+the main build folder at 7 threads to the global route and 14 for the
+detailed route. Its placement and tree equal P40's. Its global route
+figures are read on the stage's constraints, which time the correlation
+outputs 30 ps tighter, and its cell count includes the shift session's
+5 hold buffers. Its detailed route row gives the repair stage's reading
+of the extracted route, and its repair row the functional round's figures
+ahead of the route of every signal net, which had not ended when the
+session closed.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

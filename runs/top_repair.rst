@@ -169,3 +169,108 @@ so the access is lost only once the router works among the existing
 wires. Routing every signal net again from its guides, with no wire kept,
 is the way left: P40's fresh route of the same nets never met
 ``DRT-1231``, and it takes about as long as the incremental route does.
+
+P42 is ``make promontory-repair`` with the route of every signal net from
+its guides (commit 6aa4a46) on P40's routed database. The session's
+machine was replaced during the second iteration of that route, so P42
+has no figure, and the build folder went with the machine.
+
+3. Guard bands at the global route
+==================================
+
+Every miss of P40 at sign-off is a path that met its check on the global
+routes' parasitics and missed it on the extracted wires, and each repair
+of such a miss after the route costs a detailed route of about two hours.
+The global route stage therefore repairs with guard bands measured on
+P40, and the repair after the route is left to mend what the guard bands
+do not cover. The next table gives each band and the P40 figures that it
+comes from: the worst slack or count on the global routes' parasitics and
+at the final stage (sign-off for the shift hold), and the stage's setting
+in ``flow/promontory/setup.tcl`` or its script in ``flow/promontory``.
+
+==============================  ===================  ============================  =======================
+Miss of P40                     Global route, final  Guard band of the stage       Setting
+==============================  ===================  ============================  =======================
+correlation outputs, SS         -1.6, -28.5 ps       outputs timed 30 ps tighter   ``route_output_margin``
+                                                     than the constraints
+sample corridors' hold, FF      +4.8, -8.9 ps        hold repaired to 15 ps in     ``route_hold_margin``
+                                                     place of 5 ps
+slew over 320 ps                -, 39 pins           nets repaired to 30% under    ``route_slew_margin``
+                                                     their slew limit
+``rst_n`` hold, ``shift``, SS   untimed, -46.6 ps    the shift mode's hold         ``route_shift.tcl``
+                                                     repaired to 15 ps in a
+                                                     second session of the stage
+==============================  ===================  ============================  =======================
+
+The repair after the route also keeps the wires of a net whose cells only
+changed threshold flavour (commit e4d8c1b), since every flavour of a cell
+has the same pins and metal. P41's setup repair was six such swaps, and
+each of them would have cost a route of every signal net.
+
+P43 is the top of commit 46bcacd, built in the main build folder on T13's
+tile (7 threads to the global route, 14 for the detailed route). Its
+placement and tree equal P40's. Its global route stage took 34 min 23 s,
+against P40's 9 min 16 s, and its shift session 1 min 3 s. The stage's
+repairs, from its log::
+
+  [INFO RSZ-0038] Inserted 319 buffers in 169 nets.       (slew, 183 violations)
+  final |  5 | 296 | 84 | 1 | 31 | +0.0% | 0.121 | ...    (setup, from -43.347 on 792 endpoints)
+  [INFO RSZ-0032] Inserted 1516 hold buffers.             (from -21.856 ps on 2,717 endpoints)
+  [INFO FLW-0091] Shift hold before repair: -51.0 ps at SS, -36.0 ps at FF
+  [INFO FLW-0092] Shift hold after repair: 43.2 ps at SS, 15.1 ps at FF, 5 cells added
+
+The setup repair swapped 269 cells to LVT and sized 27 up against the
+tightened outputs. Hold at FF, +4.9 ps after the tree on parasitics from
+placement, then read -21.9 ps on the global routes' parasitics, on the
+scan paths into chain 0's readout words; how much of that the swaps made
+was not measured. The hold repair alone took most of the stage's time. The global route ended with no overflow. Read again on the
+stage's database with the constraints as written (a scratch session, one
+thread), the correlation outputs have +31.1 ps at SS, the worst setup is
+-0.1 ps inside chain 0's statistics engine, hold at FF is +6.5 ps on the
+scan paths into chain 6's readout words and +14.9 ps at the sample
+corridors, and no pin is over its slew limit.
+
+P43's detailed route (``make promontory-route THREADS=14``) ran without a
+cap and ended with no violation after 39 iterations in 1 h 51 min, as
+P40's did::
+
+  14973 1148 568 52 13 12 12 10 6 6 6 6 4 4 5 4 4 4 2 2 2 2 2 2 2 2 2 2 2 2 1 1 1 1 1 1 1 1 0
+
+The repair stage's first session extracted it, and its functional round
+read these figures and made these repairs (``build/promontory/repair/func/figures.rpt``)::
+
+  func                       before     repaired
+  setup_wns_ss_ps              -7.9          2.2
+  setup_tns_ss_ps             -46.1          0.0
+  hold_wns_ff_ps                1.5          5.3
+  max_slew                     17.0          0.0
+  cells_added                                 29
+  nets_changed                                57
+
+The guard bands held hold: +1.5 ps at FF in ``func`` where P40 read
+-8.9 ps, and the shift round found no hold miss (+11.9 ps at FF). They did
+not hold the correlation outputs or the slew. The outputs lost 39 ps from
+the global route (+31.1 to -7.9 ps at ``corr_data[503]``, 11 endpoints),
+and 17 pins were over the slew limit, up to 378.3 ps at the port buffers
+of the correlation outputs. Read in a scratch session on the stage's
+extraction, every one of those pins lies at the far end of a wire of 125
+to 172 um (half perimeter of its pins) from a BUFx3 that placement's
+repair had put down::
+
+  output14187/A     len 170.3 um driver place5866 BUFx3_ASAP7_75t_R
+  output14576/A     len 172.3 um driver place10061 BUFx3_ASAP7_75t_R
+  g_corridor[3].g_sample_stage.sample_register[23]$_DFF_P_/D   len 168.2 um driver place13166 BUFx3_ASAP7_75t_R
+  place5998/A       len 125.8 um driver place10970 BUFx3_ASAP7_75t_R
+
+On ``corr_data[503]`` that last wire gives 184.6 ps of slew at its driver
+and makes the next BUFx3 take 136.4 ps to drive 1.9 fF. A slew margin
+cannot find such a wire on the global routes' parasitics, so the next
+change splits every wire longer than 100 um in the global route stage's
+repair (``route_max_wire_length``); it was tried at the global route only
+(below).
+
+The functional round's 29 cells (15 slew buffers, 2 setup buffers, 12
+hold buffers to its 5 ps margin) and four Vt swaps changed 57 nets, and
+the shift round then routed every signal net again from its guides. That
+route had not ended when this record was written, so P43 has no repaired
+database, no final stage and no sign-off run.
