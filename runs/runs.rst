@@ -111,6 +111,7 @@ P43   promontory          clock tree      -7.1        -8            +4.9        
 P43   promontory          global route    -0.1        -0            +6.5        0         -       86,357  -          top_repair
 P43   promontory          detailed route  -7.9        -46           +1.5        -         0       86,357  -          top_repair
 P43   promontory          repair          +2.2        0             +5.3        -         -       86,386  -          top_repair
+P44   promontory          global route    -0.1        -0            +13.7       0         -       87,837  -          top_repair
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -225,6 +226,9 @@ outputs 30 ps tighter, and its cell count includes the shift session's
 of the extracted route, and its repair row the functional round's figures
 ahead of the route of every signal net, which had not ended when the
 session closed.
+P44 is the global route stage alone with wires split at 100 um, on P43's
+tree in a trial build folder at one thread beside P43's repair; it was
+not carried further.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

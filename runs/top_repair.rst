@@ -267,10 +267,22 @@ and makes the next BUFx3 take 136.4 ps to drive 1.9 fF. A slew margin
 cannot find such a wire on the global routes' parasitics, so the next
 change splits every wire longer than 100 um in the global route stage's
 repair (``route_max_wire_length``); it was tried at the global route only
-(below).
+(P44, below).
 
 The functional round's 29 cells (15 slew buffers, 2 setup buffers, 12
 hold buffers to its 5 ps margin) and four Vt swaps changed 57 nets, and
 the shift round then routed every signal net again from its guides. That
 route had not ended when this record was written, so P43 has no repaired
 database, no final stage and no sign-off run.
+
+P44 is that change alone, the global route stage of the present flow on
+P43's tree, in a trial build folder at one thread (58 min, and 1 min 12 s
+for the shift session). The split wires took 1,952 buffers in 1,490 nets
+where P43's slew repair took 319 in 169, and the stage's setup repair
+started from -64.3 ps in place of -43.3 ps and ended at -0.001 ps with 97
+buffers and 292 Vt swaps. The hold repair added 1,518 buffers and the
+shift session 5 (``rst_n`` again from -51.0 to +43.2 ps at SS). The stage
+ended with no overflow, setup -0.1 ps at SS on its constraints, hold
++13.7 ps at FF (P43: +6.5 ps) and 87,837 cells, 1,480 more than P43. Its
+detailed route was not run, so whether the split wires keep the outputs
+and the slew within their limits after the route is not known.
