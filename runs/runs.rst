@@ -110,7 +110,8 @@ P43   promontory          placement       -32.8       -113          -6.8        
 P43   promontory          clock tree      -7.1        -8            +4.9        -         -       82,781  -          top_repair
 P43   promontory          global route    -0.1        -0            +6.5        0         -       86,357  -          top_repair
 P43   promontory          detailed route  -7.9        -46           +1.5        -         0       86,357  -          top_repair
-P43   promontory          repair          +2.2        0             +5.3        -         -       86,386  -          top_repair
+P43   promontory          repair          +2.2        0             +5.3        -         0       86,386  -          top_repair
+P43   promontory          final           +3.8        0             +3.2        -         0       86,386  82.79      top_repair
 P44   promontory          global route    -0.1        -0            +13.7       0         -       87,837  -          top_repair
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
@@ -223,9 +224,11 @@ detailed route. Its placement and tree equal P40's. Its global route
 figures are read on the stage's constraints, which time the correlation
 outputs 30 ps tighter, and its cell count includes the shift session's
 5 hold buffers. Its detailed route row gives the repair stage's reading
-of the extracted route, and its repair row the functional round's figures
-ahead of the route of every signal net, which had not ended when the
-session closed.
+of the extracted route, its repair row the functional round's figures and
+the router's count after the route of every signal net (1 h 40 min at 14
+threads), and its final row the final stage's timing on its own
+extraction (``make promontory THREADS=14``, 1 h 52 min from the routed
+database to the views, GDS and picture).
 P44 is the global route stage alone with wires split at 100 um, on P43's
 tree in a trial build folder at one thread beside P43's repair; it was
 not carried further.

@@ -272,8 +272,17 @@ repair (``route_max_wire_length``); it was tried at the global route only
 The functional round's 29 cells (15 slew buffers, 2 setup buffers, 12
 hold buffers to its 5 ps margin) and four Vt swaps changed 57 nets, and
 the shift round then routed every signal net again from its guides. That
-route had not ended when this record was written, so P43 has no repaired
-database, no final stage and no sign-off run.
+route ended with no violation in 1 h 40 min at 14 threads (14,826 after
+its first iteration), and the stage's own extraction read, in ``shift``,
+hold +10.8 ps at FF and one pin over the slew limit. The final stage's
+timing on its extraction reads setup +3.8 ps at SS and hold +3.2 ps at FF
+in ``func``, with 86,386 cells, 12,139 flops, 82.79% utilization by the
+flow's count and 95.5% RVT cells. The worst hold at SS is +14.8 ps at
+corridor 7's sample registers. P43 is the first top with a repair after
+its route that routed clean; from the routed database to its views, GDS
+and picture ``make promontory`` took 1 h 52 min. A whole run of the
+sign-off command with ``--record`` was started on it and had not ended
+when this record was written.
 
 P44 is that change alone, the global route stage of the present flow on
 P43's tree, in a trial build folder at one thread (58 min, and 1 min 12 s
