@@ -112,6 +112,7 @@ P43   promontory          global route    -0.1        -0            +6.5        
 P43   promontory          detailed route  -7.9        -46           +1.5        -         0       86,357  -          top_repair
 P43   promontory          repair          +2.2        0             +5.3        -         0       86,386  -          top_repair
 P43   promontory          final           +3.8        0             +3.2        -         0       86,386  82.79      top_repair
+P43   promontory          sign-off        +1.2        0             +3.2        -         -       86,386  -          top_repair
 P44   promontory          global route    -0.1        -0            +13.7       0         -       87,837  -          top_repair
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
@@ -228,7 +229,9 @@ of the extracted route, its repair row the functional round's figures and
 the router's count after the route of every signal net (1 h 40 min at 14
 threads), and its final row the final stage's timing on its own
 extraction (``make promontory THREADS=14``, 1 h 52 min from the routed
-database to the views, GDS and picture).
+database to the views, GDS and picture). Its sign-off row is read from
+the timing reports of a whole run of the command that had not ended at the
+session's close, so it is no sign-off.
 P44 is the global route stage alone with wires split at 100 um, on P43's
 tree in a trial build folder at one thread beside P43's repair; it was
 not carried further.

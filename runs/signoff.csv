@@ -26,19 +26,19 @@ correlator_tile.leakage,synth_cells,31899
 correlator_tile.leakage,timed_endpoints,30764
 correlator_tile.leakage,wire_length_um,139798
 promontory,bench_latency_cycles,12
-promontory,bench_ranking_cycles,1080
+promontory,bench_ranking_cycles,1072
 promontory,bench_subfield_cycles,160
-promontory,cell_area_um2,11750
-promontory,core_area_um2,136332
-promontory,die_area_um2,136732
+promontory,cell_area_um2,11522.5
+promontory,core_area_um2,128705
+promontory,die_area_um2,129094
 promontory,excepted_endpoints,436
 promontory,exceptions,16
-promontory,hold_slack_ns,-0.100813
+promontory,hold_slack_ns,0.003162
 promontory,latency_spread_cycles,0
 promontory,max_delays_ns,0.888
 promontory,period_ns,0.888
-promontory,power_mw,271.044
-promontory,setup_slack_ns,-0.104587
-promontory,synth_cells,73820
-promontory,timed_endpoints,53847
-promontory,wire_length_um,913494
+promontory,power_mw,256.339
+promontory,setup_slack_ns,0.001182
+promontory,synth_cells,73585
+promontory,timed_endpoints,53911
+promontory,wire_length_um,796758

@@ -281,8 +281,24 @@ flow's count and 95.5% RVT cells. The worst hold at SS is +14.8 ps at
 corridor 7's sample registers. P43 is the first top with a repair after
 its route that routed clean; from the routed database to its views, GDS
 and picture ``make promontory`` took 1 h 52 min. A whole run of the
-sign-off command with ``--record`` was started on it and had not ended
-when this record was written.
+sign-off command with ``--record`` (10 cores) was started on it and had not
+ended when this record was written, so it is no sign-off. The checks it
+had finished after 16 min read::
+
+  FAIL  slack        36 of 37 items passed
+        fail pending/*: nothing fails under the pending row promontory:slack: remove the row
+  OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst output14169/A 0.3585 ns (at most 0.32)
+
+and lock, size, placement, grid, design, structure, equiv, coverage,
+bench, macros, parasitics, corners, crossings, rtl, power, lvs, gatesim,
+routing, exceptions, clocks, constrained, sdc and mutants passed. Its
+timing reports give setup +1.2 ps at SS in ``func`` (the result stream's
+gate enable), +7.2 ps at ``corr_data[549]``, hold +3.2 ps at FF
+(``g_chain[6]``'s ``readout_word[57]``) and +17.3 ps at SS, and in
+``shift`` setup +196.4 ps and hold +17.3 ps at SS and +3.2 ps at FF. The
+slack row left ``signoff/pending``, as the command asks. DRC, ``ir`` and
+the record had not reported.
 
 P44 is that change alone, the global route stage of the present flow on
 P43's tree, in a trial build folder at one thread (58 min, and 1 min 12 s
