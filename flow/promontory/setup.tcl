@@ -211,12 +211,6 @@ set route_iterations  64
 set route_hold_margin   15
 set route_output_margin 30
 set route_slew_margin   30
-# P43's route left 17 pins over the slew limit all the same, each at the
-# far end of a wire of 125 to 172 um (half perimeter) from a BUFx3 that
-# placement's repair had put down, and those wires slowed the correlation
-# outputs by up to 39 ps against the global route's figures. The stage's
-# repair therefore also splits every wire longer than 100 um.
-set route_max_wire_length 100
 # Five rounds of overflow removal. Thirty left less overflow but pushed
 # nets into detours round the tiles: setup on the global routes' parasitics
 # read -947.2 ps after thirty rounds (P26) and -232.5 ps after five (P31).
@@ -266,8 +260,7 @@ proc before_global_route {} {
   if {![llength [info commands ::flow_repair_design]]} {
     rename ::repair_design ::flow_repair_design
     proc ::repair_design {args} {
-      ::flow_repair_design -slew_margin $::route_slew_margin \
-        -max_wire_length $::route_max_wire_length {*}$args
+      ::flow_repair_design -slew_margin $::route_slew_margin {*}$args
     }
   }
 
