@@ -44,6 +44,7 @@ SECTIONS_cts       := $(SECTIONS_place)|Clock tree
 SECTIONS_groute    := $(SECTIONS_cts)|Routing
 SECTIONS_route     := $(SECTIONS_groute)
 SECTIONS_repair    := $(SECTIONS_route)|Repair
+SECTIONS_eco       := $(SECTIONS_repair)|Electrical ECO
 SECTIONS_final     := $(SECTIONS_repair)|Finish
 SECTIONS_leakage   := $(SECTIONS_final)|Leakage
 
@@ -103,7 +104,10 @@ $$($(1)_OUT)/repair/$(1).odb: $$($(1)_OUT)/repair/inputs.sha
 	time $$($(1)_ENV) FLOW_MODE=shift $(OPENROAD) flow/repair.tcl > $$(@D)/shift.log 2>&1 || { tail -20 $$(@D)/shift.log; exit 1; }
 $(1)-repair: $$($(1)_OUT)/repair/$(1).odb
 
-$$(eval $$(call openroad_stage,$(1),final,repair/$(1).odb,flow/finish.tcl,))
+# Electrical fixes by flavour swaps on the repaired database, for a block
+# that sets BLOCK_ECO; the finish then reads the swapped database.
+$(if $($(1)_ECO),$$(eval $$(call eco_stage,$(1))))
+$$(eval $$(call openroad_stage,$(1),final,$(if $($(1)_ECO),eco,repair)/$(1).odb,flow/finish.tcl,$(if $($(1)_ECO),FLOW_FINISH_INPUT=eco)))
 
 # Timing views, one corner a session, and the GDS
 $(1)-views: $$(foreach corner,ss tt ff,$$($(1)_OUT)/views/$(1)_$$(corner).lib)
@@ -178,6 +182,18 @@ $$($(1)_OUT)/leakage/leakage_tt.rpt: $$($(1)_OUT)/leakage/$(1).odb
 
 $$(eval $$(call view_rules,$(1),leakage,leakage/views,$(1)_LEAKAGE_FILES,FLOW_LEAKAGE=1))
 $$(eval $$(call gds_rule,$(1),leakage,$(1)_LEAKAGE_MACRO_GDS))
+endef
+
+# $(call eco_stage,BLOCK): the electrical ECO, one session a mode
+define eco_stage
+.PHONY: $(1)-eco
+$$($(1)_OUT)/eco/inputs.sha: $$($(1)_OUT)/repair/$(1).odb FORCE
+	$$(call stamp,$$@,$$< $$($(1)_OUT)/repair/shift/$(1).spef flow/eco.tcl $$($(1)_FILES),$$($(1)_SETUP),$(SECTIONS_eco),$$(OPENROAD_VERSION))
+$$($(1)_OUT)/eco/$(1).odb: $$($(1)_OUT)/eco/inputs.sha
+	rm -f $$@
+	time $$($(1)_ENV) FLOW_MODE=func $(OPENROAD) flow/eco.tcl > $$(@D)/func.log 2>&1 || { tail -20 $$(@D)/func.log; exit 1; }
+	time $$($(1)_ENV) FLOW_MODE=shift $(OPENROAD) flow/eco.tcl > $$(@D)/shift.log 2>&1 || { tail -20 $$(@D)/shift.log; exit 1; }
+$(1)-eco: $$($(1)_OUT)/eco/$(1).odb
 endef
 
 # $(call openroad_stage,BLOCK,STAGE,INPUT,SCRIPT,ENV)

@@ -330,7 +330,7 @@ dict for {name value} $electrical_after {
 if {$electrical_worse} {
   tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
   set violating {}
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)\s*$} $text] {
+  foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)[ \t]*$} $text] {
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
     if {[llength $net]} {
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {

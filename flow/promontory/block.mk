@@ -5,6 +5,9 @@
 promontory_DESIGN ?= design.json
 # The shift mode's hold repair in a second session of the global route
 promontory_GROUTE_SHIFT := flow/promontory/route_shift.tcl
+# Slew and capacitance misses that the repair's detailed route leaves are
+# fixed by flavour swaps on the routed database (flow/eco.tcl)
+promontory_ECO := 1
 $(eval $(call block_flow,promontory))
 
 # The tile is a hard macro of the top: its abstract and timing views are

@@ -332,6 +332,15 @@ set image_groups {
 }
 
 # ---------------------------------------------------------------------------
+# Electrical ECO
+# ---------------------------------------------------------------------------
+# Flavours from the slowest to the fastest, which a driver of a pin over its
+# slew or capacitance limit climbs one step at a time. On P43's one pin
+# over the limit, an LVT driver left 323.4 ps of slew and an SLVT one
+# cleared it (probe on the final database).
+set eco_vts {R L SL}
+
+# ---------------------------------------------------------------------------
 # Leakage
 # ---------------------------------------------------------------------------
 # Flavours from the highest threshold down, with the margins of the repair

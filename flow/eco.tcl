@@ -1,0 +1,212 @@
+# ===========================================================================
+# eco.tcl : electrical fixes on the repaired database by flavour swaps
+# ===========================================================================
+# The repair reads a changed net on its Steiner tree, and its detailed
+# route can then lay a longer wire: on P43 the wire from a placement buffer
+# to a correlation output's port buffer (170 um, 45.2 fF) left 358.5 ps of
+# slew at SS on the buffer's input, against the limit of 320 ps, after the
+# repair had read it under. Each driver of a pin over the slew or
+# capacitance limit takes the next faster flavour of its own cell, until
+# the pin passes or the driver has the fastest allowed flavour. The
+# flavours share outline, pins and metal, so no wire changes and the
+# repair's last extraction serves both sessions.
+#
+# One session a mode. The functional session swaps; the shift session sets
+# the swaps back, reads its start figures, swaps again and checks them.
+# Either fails where a worst slack falls below its floor or a total slack
+# gets worse.
+
+source $::env(FLOW_DIR)/lib/stage.tcl
+set ::clock_tree_built 1
+set eco  $flow_out/eco
+set mode $::env(FLOW_MODE)
+set work $eco/$mode
+file mkdir $work
+set repair_spef $flow_out/repair/shift/$design_top.spef
+
+if {$mode eq "func"} {
+  open_stage repair $mode
+} else {
+  open_stage eco/func $mode
+  # The flow leaves the scan inputs free; shift holds them at 1.
+  set_case_analysis 1 [get_ports $flow_free_inputs]
+}
+# The kit has one RC set, so the same file serves the slow and fast
+# corners. Read once, it annotates only the first corner.
+foreach corner [dict keys $timing_corners] {
+  read_spef -corner $corner $repair_spef
+}
+
+proc flavour {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master_name -> base vt]} {
+    return {}
+  }
+  return [list $base $vt]
+}
+
+proc set_master {name master_name} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+}
+
+proc electrical_report {} {
+  tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+  return $text
+}
+
+proc electrical_count {} {
+  return [regexp -all -line {\(VIOLATED\)\s*$} [electrical_report]]
+}
+
+# Cells that drive a pin over its slew limit, or an output over its
+# capacitance limit
+proc violating_drivers {} {
+  set drivers {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)[ \t]*$} [electrical_report]] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+# Worst and total slack of every corner on both sides
+proc slack_figures {} {
+  set figures [dict create]
+  foreach corner [dict keys $::timing_corners] {
+    foreach {side label} {max setup min hold} {
+      lassign [corner_slack $corner $side] worst total
+      dict set figures ${label}_wns_${corner}_ps $worst
+      dict set figures ${label}_tns_${corner}_ps $total
+    }
+  }
+  return $figures
+}
+
+# A worst slack may not fall below the repair's margin, or below its start
+# where the start already misses that margin; a total slack may not get
+# worse.
+proc timing_misses {start now} {
+  set misses {}
+  dict for {name value} $start {
+    if {[string match *_tns_* $name]} {
+      set floor $value
+    } else {
+      set margin [expr {[string match setup* $name] ? $::repair_setup_margin : $::repair_hold_margin}]
+      set floor [expr {min($value, $margin)}]
+    }
+    if {[dict get $now $name] < $floor - 1e-3} {
+      lappend misses [format "%s %.1f ps (floor %.1f ps)" $name [dict get $now $name] $floor]
+    }
+  }
+  return $misses
+}
+
+# Swap lists, one line a cell: instance, start master, swapped master, split
+# at tabs, since a Tcl list loses the backslashes of escaped names
+proc read_swaps {file} {
+  set swaps {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    set fields [split $line \t]
+    if {[llength $fields] == 3} {
+      lappend swaps $fields
+    }
+  }
+  close $handle
+  return $swaps
+}
+
+if {$mode eq "func"} {
+  set start [slack_figures]
+  set electrical_start [electrical_count]
+  tee -quiet -file $work/electrical_start.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+  # Start master and present master of each swapped cell
+  set swapped [dict create]
+  set left {}
+  for {set round 1} {$round < [llength $eco_vts]} {incr round} {
+    set drivers [violating_drivers]
+    if {![llength $drivers]} break
+    set changed 0
+    foreach name $drivers {
+      set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+      lassign [flavour $master] base vt
+      set rank [lsearch $eco_vts $vt]
+      if {$rank < 0 || $rank == [llength $eco_vts] - 1} {
+        lappend left $name
+        continue
+      }
+      set to ${base}_ASAP7_75t_[lindex $eco_vts [expr {$rank + 1}]]
+      if {![dict exists $swapped $name]} {
+        dict set swapped $name from $master
+      }
+      dict set swapped $name to $to
+      set_master $name $to
+      utl::info FLW 110 "Round $round: $name $master to $to"
+      set changed 1
+    }
+    if {!$changed} break
+  }
+  set swaps {}
+  dict for {name masters} $swapped {
+    lappend swaps [list $name [dict get $masters from] [dict get $masters to]]
+  }
+} else {
+  set swaps [read_swaps $eco/func/swaps.tsv]
+  foreach swap $swaps {
+    lassign $swap name from to
+    set_master $name $from
+  }
+  set start [slack_figures]
+  set electrical_start [electrical_count]
+  foreach swap $swaps {
+    lassign $swap name from to
+    set_master $name $to
+  }
+}
+
+set after [slack_figures]
+set electrical_after [electrical_count]
+tee -quiet -file $work/electrical_after.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+set lines {}
+lappend lines [format "%-22s %12s %12s" $mode start swapped]
+dict for {name value} $start {
+  lappend lines [format "%-22s %12.1f %12.1f" $name $value [dict get $after $name]]
+}
+lappend lines [format "%-22s %12d %12d" electrical_violations $electrical_start $electrical_after]
+if {$mode eq "func" && [llength $left]} {
+  lappend lines "Drivers already at the fastest flavour: [join [lsort -unique $left] { }]"
+}
+lappend lines ""
+foreach swap $swaps {
+  lappend lines [join $swap "  "]
+}
+set handle [open $work/figures.rpt w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
+
+set misses [timing_misses $start $after]
+if {[llength $misses]} {
+  utl::error FLW 111 "The swaps in $mode break the timing floors: [join $misses {; }]"
+}
+if {$electrical_after > $electrical_start} {
+  utl::error FLW 112 "$electrical_after electrical violations in $mode after the swaps, $electrical_start before."
+}
+if {$electrical_after > 0} {
+  utl::warn FLW 113 "$electrical_after electrical violations in $mode remain after the swaps; see $work/electrical_after.rpt."
+}
+
+set handle [open $work/swaps.tsv w]
+foreach swap $swaps {
+  puts $handle [join $swap \t]
+}
+close $handle
+set output [expr {$mode eq "func" ? "$work/$design_top.odb" : "$eco/$design_top.odb"}]
+write_db $output.partial
+report_stage eco_$mode $work/eco.rpt [expr {[clock seconds] - $::flow_start}]
+file rename -force $output.partial $output
