@@ -10,7 +10,7 @@ Promontory-CE run table
 =======
 
 Every run below was made on 2026-12-20 (P31 to P40 and T11 to T12 on 2026-12-21, P40's
-sign-off, P41, P42, T12L, T13, T13L and P43 on 2026-12-22) from
+sign-off, P41, P42, T12L, T13, T13L, P43, P45 and P45L on 2026-12-22) from
 the committed flow of its time, with the thread count given. Timing is at
 SS (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at FF
 with 8 ps. Utilization follows
@@ -114,6 +114,8 @@ P43   promontory          repair          +2.2        0             +5.3        
 P43   promontory          final           +3.8        0             +3.2        -         0       86,386  82.79      top_repair
 P43   promontory          sign-off        +1.2        0             +3.2        -         -       86,386  -          top_repair
 P44   promontory          global route    -0.1        -0            +13.7       0         -       87,837  -          top_repair
+P45   promontory          final           +3.8        0             +3.2        -         0       86,386  82.79      top_repair
+P45   promontory          sign-off        +1.2        0             +3.2        -         0       86,386  82.79      top_repair
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -235,6 +237,12 @@ session's close, so it is no sign-off.
 P44 is the global route stage alone with wires split at 100 um, on P43's
 tree in a trial build folder at one thread beside P43's repair; it was
 not carried further.
+P45 is P43's repaired database with the electrical ECO stage of commit
+c0ff6f3 (one driver swapped to SLVT), built by ``make promontory
+THREADS=8`` in the main build folder after the global route stage of
+that commit had rebuilt P43's global route byte for byte. Its sign-off row
+is a whole run of the command with ``--record`` (11 cores, 27 min), which
+gave SIGNOFF OPEN with only the ``ir`` check's ``tool:`` row open.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

@@ -311,3 +311,109 @@ ended with no overflow, setup -0.1 ps at SS on its constraints, hold
 +13.7 ps at FF (P43: +6.5 ps) and 87,837 cells, 1,480 more than P43. Its
 detailed route was not run, so whether the split wires keep the outputs
 and the slew within their limits after the route is not known.
+
+4. P43 at sign-off, and the electrical ECO (P45)
+================================================
+
+P43's whole run of the sign-off command with ``--record`` (10 cores)
+ended 30 min after it started, after the records of section 3 had been
+written. Its verdict was FAIL only because ``signoff/pending`` still held
+the slack row, which it asked to remove; every other check passed but two,
+both on the pending list::
+
+  OPEN  ir           0 of 2 items passed, 786 s
+        fail drop/VDD: 3.6816 % (at most 2), 25.8 mV at u_tile4 (84.78, 174.237)
+        fail drop/VSS: 3.8726 % (at most 2), 27.1 mV at u_tile1 (254.556, 35.613)
+  OPEN  electrical   12 of 14 items passed
+        fail slew/func/SS: 1 pins over; worst output14169/A 0.3585 ns (at most 0.32)
+  PASS  drc          ran 258 rules, 0 violations, 1,792 s
+  PASS  lvs          0 shorts, 0 opens, 0 of 1532 ports without a label
+
+The one slew pin is the input of a correlation output's port buffer. A
+probe on P43's final database read its net: a 170 um wire (45.2 fF) from
+``place10047``, a BUFx3 that placement's repair had put down at (168,
+126) um, to ``output14169`` at (338, 127) um. The buffer's own output
+slew is 257.7 ps at SS and the wire takes it to 358.5 ps; the path has
++73.8 ps of setup, so no timing repair touches it. The same probe swapped
+the driver's flavour: LVT left 323.4 ps, and SLVT cleared the limit (about
+304 ps, from the wire's share of the slew, which is the same at every
+flavour). Since every flavour of a cell has the same outline, pins and
+metal, that fix needs no wire.
+
+``flow/eco.tcl`` is that fix as a make stage, ``make promontory-eco``,
+between the repair and the finish, for a block that sets ``BLOCK_ECO``
+(the top only; the tile's stamps are unchanged). It gives each driver of
+a pin over its slew or capacitance limit the next faster flavour of its
+own cell until the pin passes, in ``func`` and then in ``shift``, each in
+a session of its own on the repair's extraction, and fails where a worst
+slack falls below the repair's margin or a total slack gets worse. Its
+first run swapped nothing: the regular expression that picked the pins
+out of the check report matched across a line break and returned the
+report's rule line. The same fault sat in the leakage recovery's set-back
+of swaps that break a slew limit, and both are fixed (commit c0ff6f3);
+the tile's recovery, run again, came out byte for byte as before.
+
+The wire split of P44 was taken out of the global route stage again
+(commit 92382da), since the repair after the route had already mended the
+pins that it aimed at with 29 cells. Without it the global route stage is
+that of commit 46bcacd, and rebuilt at 7 threads (33 min 15 s) its
+database came out byte for byte as P43's (sha256 ``a04439ac...``), so
+make kept P43's routed and repaired databases and ran only the new stage
+and the finish.
+
+P45 is P43 with that stage (commit c0ff6f3, ``make promontory
+THREADS=8``, 6 min from the repaired database to views, GDS and picture).
+The stage's report (``build/promontory/eco/func/figures.rpt``)::
+
+  func                          start      swapped
+  setup_wns_ss_ps                 3.8          3.8
+  hold_wns_ss_ps                 14.8         14.8
+  hold_wns_ff_ps                  3.2          3.2
+  electrical_violations             1            0
+  place10047  BUFx3_ASAP7_75t_R  BUFx3_ASAP7_75t_SL
+
+and in ``shift`` setup +196.4 ps at SS and hold +10.8 ps at FF, before
+and after. The final stage reads setup +3.8 ps at SS, hold +3.2 ps at FF,
+86,386 cells (one SLVT) and no pin over a limit.
+
+A whole run of the sign-off command on P45 with ``--record`` (11 cores,
+27 min) gave::
+
+  SIGNOFF OPEN promontory (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +1.2 ps at SS and hold +3.2 ps at FF in ``func``, +196.4 and
++3.2 ps in ``shift``, no pin over a limit, DRC clean (0 of 258 rules
+broken, 1,618 s), LVS and routing clean, and ``ir`` at 3.682% on VDD and
+3.873% on VSS at the same two tile centre nodes as P43 (the ``tool:`` row
+of ``signoff/pending``). The electrical row left ``signoff/pending``.
+
+The project's own checks (``make checks THREADS=3``, 28 min) were run on
+P45. They pass utilization (54.75% against 53%), channels, the Vt mix of
+both levels and their recoveries, the drop onto the tiles (1.051% on VDD,
+1.935% on VSS), scan shift through all 85 chains and the assertions, and
+miss in two places, whose figures are the same as on P43:
+
+==============================  ==========================================
+Check                           P45
+==============================  ==========================================
+flat_timing, ``func``, SS       setup -46.3 ps, hold -32.4 ps
+flat_timing, ``func``, FF       hold -23.3 ps (TNS -7,457.6 ps)
+flat_timing, ``shift``, SS/FF   hold -15.6 / -1.3 ps
+clock_tree, SS                  tiles 2 to 5 up to 43.7 ps ahead of the
+                                top's mean, against 30 ps
+==============================  ==========================================
+
+The worst flat hold at FF runs from ``u_tile0``'s ``response_data[20]``
+register into ``g_chain[0]``'s ``readout_word[20]``. Timed with the
+tile's FF view, as sign-off times it, the same path has +42.7 ps. The
+view's arc from ``clk`` to ``response_data[20]`` is 218 ps at 10 fF, the
+tile's late path: the tile alone reads 227.8 ps late and 198.4 ps early
+with 5% OCV, and a view carries one arc for both. Flat timing reads
+164.4 ps from the tile's clock pin, but its port buffer drives only the
+register's pin, with 0.0 ps of wire: the tile's SPEF and the top's SPEF
+meet at the tile's pin, and 2,410 drivers are reported partially
+annotated. Neither figure signs that path off. Flat timing also refers
+the top's port budgets to the clock arrival of a tile register (the
+worst ``shift`` hold starts at ``result_ready`` against
+``u_tile4``'s ``u_level7/b_out[56]``), since it takes the reference over
+every flop of the hierarchy.
