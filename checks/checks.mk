@@ -69,10 +69,12 @@ checks-clock-tree:
 # ---------------------------------------------------------------------------
 # Flat timing of the hierarchy, one session per corner and mode
 # ---------------------------------------------------------------------------
+# The first session writes the joined SPEF into CHECK_OUT/flat_timing, and
+# the others reuse it
 checks-flat-timing:
 	@status=0; for corner in $(CHECK_CORNERS); do \
 	  for mode in $(CHECK_MODES); do \
-	    $(call check_log,env $(CHECK_ENV) CHECK_SCRIPT=checks/flat_timing.tcl CHECK_CORNER=$$corner CHECK_MODE=$$mode $(CHECK_STA),flat_timing_$${mode}_$$corner) || status=1; \
+	    $(call check_log,env $(CHECK_ENV) PYTHON_EXE=$(PYTHON_EXE) CHECK_SCRIPT=checks/flat_timing.tcl CHECK_CORNER=$$corner CHECK_MODE=$$mode $(CHECK_STA),flat_timing_$${mode}_$$corner) || status=1; \
 	  done; \
 	done; exit $$status
 
