@@ -131,8 +131,43 @@ if {![info exists ::env(FLOW_MODE)]} {
 set mode $::env(FLOW_MODE)
 set work $leakage/$mode
 file mkdir $work
+
+# A database keeps the macro abstracts that it was built with. Where a
+# block's macros have recovered abstracts of their own (leakage_macro_lefs,
+# which differ from the closed ones only in the swapped cells' implants),
+# each such macro's instances move to the recovered abstract, read as a
+# library of its own, and the closed abstract is removed.
+proc use_recovered_abstracts {} {
+  set db [ord::get_db]
+  foreach lef $::leakage_macro_lefs {
+    set name [file rootname [file tail $lef]]
+    set closed [$db findMaster $name]
+    if {$lef in $::macro_lefs || $closed eq "NULL"} continue
+    set copy $::leakage/${name}_recovered.lef
+    file copy -force $lef $copy
+    read_lef -library $copy
+    set recovered [[$db findLib ${name}_recovered] findMaster $name]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getMaster] eq $closed} {
+        $inst swapMaster $recovered
+        incr moved
+      }
+    }
+    set library [$closed getLib]
+    odb::dbMaster_destroy $closed
+    if {![llength [$library getMasters]]} {
+      odb::dbLib_destroy $library
+    }
+    utl::info FLW 114 "$moved instances of $name moved to the abstract in $lef"
+  }
+}
+
 if {$mode eq "func"} {
   open_stage final $mode
+  if {[info exists leakage_macro_lefs]} {
+    use_recovered_abstracts
+  }
 } else {
   open_stage leakage/func $mode
   set_case_analysis 1 [get_ports $flow_free_inputs]

@@ -30,3 +30,12 @@ start  = "build/promontory/final/promontory.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "threshold-voltage swaps on the closed top, with fill placed again to match the new implants"
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+# TT leakage of the closed top's sign-off run (P45), which the swapped top
+# must stay below
+[[goal]]
+figure = "leakage_power_mw"
+max    = 1.0567

@@ -354,6 +354,7 @@ set leakage_batch        64
 if {[info exists ::env(FLOW_LEAKAGE)]} {
   set macro_liberty      [string map {/correlator_tile/views/ /correlator_tile/leakage/views/} $macro_liberty]
   set view_macro_liberty [string map {/correlator_tile/views/ /correlator_tile/leakage/views/} $view_macro_liberty]
+  set leakage_macro_lefs  [string map {/correlator_tile/final/ /correlator_tile/leakage/} $macro_lefs]
 }
 
 # ---------------------------------------------------------------------------
