@@ -80,5 +80,57 @@ ECO used up setup at SS from +22.0 to +10.1 ps.
 3. promontory
 =============
 
-The top's recovery has not run, since the top is not closed. It is to use
-the tile's ECO views and GDS, which the top has not yet been timed with.
+The top's recovery ran on P45's final database with the tile's recovered
+views (``make promontory-leakage THREADS=4``, 22 min; P45L, commit
+182284e). A database
+keeps the macro abstracts that it was built with, and the first sign-off
+run of the recovery failed ``macros`` on it: the top's database held the
+closed tile's abstract, which differs from the recovered tile's only in
+the obstructions on the six implant layers. The recovery now moves the
+eight tile instances to the recovered abstract, read as a library of its
+own, and removes the closed one (``flow/leakage.tcl``). A first attempt to
+read the final layout from its DEF with the recovered abstracts was
+dropped, since the DEF's escaped instance names no longer matched the
+SPEF and 48,909 drivers lost their parasitics.
+
+Candidates are the top's LVT and SLVT cells outside the clock tree. The
+functional session kept 936 swaps and left 114 cells as they were (427
+timing checks), and then set back one, the SLVT driver of the electrical
+ECO, whose RVT flavour breaks the slew limit again. The shift session kept
+all 935. The sign-off figures before and after are given in the next
+table.
+
+================================  ====================  ====================
+Figure                            P45 (final)           P45L
+================================  ====================  ====================
+TT leakage (sign-off ``power``)   1.0567 mW             1.0555 mW (-0.12%)
+TT leakage, SRAMs (flow)          1.0312 mW             1.0312 mW
+TT leakage, own cells (flow)      0.019969 mW           0.019033 mW (-4.7%)
+TT power on the workload          256.34 mW             255.78 mW
+setup at SS, ``func``             +1.2 ps               +0.7 ps
+hold at FF, ``func``              +3.2 ps               +3.2 ps
+setup / hold, ``shift``           +196.4 / +3.2 ps      +196.4 / +3.2 ps
+SLVT / LVT / RVT share of cells   0.00 / 4.52 / 95.48%  0.00 / 3.44 / 96.56%
+cells added, removed, moved       -                     0, 0, 0
+nets rerouted                     -                     0
+DRC, LVS                          0, pass               0, pass
+latency (gatesim bench)           12 cycles             12 cycles
+================================  ====================  ====================
+
+The top's own cells leak only 0.020 mW at TT, against 1.031 mW for the
+eight SRAMs of the typical-only model, so the swaps take the top's total
+by 0.1%. The workload's power falls by 0.56 mW, most of it the tiles'
+recovery, since each tile counts with its own run's power.
+
+The recovery's configuration ``signoff/promontory.leakage.toml`` includes
+the locked limits, names the tile's recovered abstract, views and GDS,
+freezes ports, pins, pin order, outline, logic, placement, clock tree and
+layers M1 to M9 against P45's final database, and has P45's TT leakage,
+1.0567 mW, as a goal. A whole run with ``--record`` (12 cores, 27 min)
+gave::
+
+  SIGNOFF OPEN promontory.leakage (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+with ``frozen`` at 0 changes, the goal met (1.0555 mW) and ``ir`` at
+3.672% on VDD and 3.862% on VSS, the ``tool:`` row of the closed top
+(``signoff/pending``).

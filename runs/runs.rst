@@ -10,7 +10,7 @@ Promontory-CE run table
 =======
 
 Every run below was made on 2026-12-20 (P31 to P40 and T11 to T12 on 2026-12-21, P40's
-sign-off, P41, P42, T12L, T13, T13L, P43, P45 and P45L on 2026-12-22) from
+sign-off, P41, P42, T12L, T13, T13L, P43 and P45 on 2026-12-22, P45L on 2026-12-23) from
 the committed flow of its time, with the thread count given. Timing is at
 SS (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at FF
 with 8 ps. Utilization follows
@@ -116,6 +116,7 @@ P43   promontory          sign-off        +1.2        0             +3.2        
 P44   promontory          global route    -0.1        -0            +13.7       0         -       87,837  -          top_repair
 P45   promontory          final           +3.8        0             +3.2        -         0       86,386  82.79      top_repair
 P45   promontory          sign-off        +1.2        0             +3.2        -         0       86,386  82.79      top_repair
+P45L  promontory          sign-off        +0.7        0             +3.2        -         0       86,386  82.79      leakage
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -243,6 +244,9 @@ THREADS=8`` in the main build folder after the global route stage of
 that commit had rebuilt P43's global route byte for byte. Its sign-off row
 is a whole run of the command with ``--record`` (11 cores, 27 min), which
 gave SIGNOFF OPEN with only the ``ir`` check's ``tool:`` row open.
+P45L is the top's leakage recovery on P45 and the tile's recovery
+(``make promontory-leakage THREADS=4``), with a whole sign-off run with
+``--record`` (12 cores, 27 min), SIGNOFF OPEN with only ``ir`` open.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

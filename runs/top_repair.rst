@@ -391,29 +391,42 @@ The project's own checks (``make checks THREADS=3``, 28 min) were run on
 P45. They pass utilization (54.75% against 53%), channels, the Vt mix of
 both levels and their recoveries, the drop onto the tiles (1.051% on VDD,
 1.935% on VSS), scan shift through all 85 chains and the assertions, and
-miss in two places, whose figures are the same as on P43:
+miss flat timing and the clock check at SS. The clock check finds the
+flops of tiles 2 to 5 up to 43.7 ps ahead of the top's mean register
+arrival (530.5 ps), against a bound of 30 ps, as on P43.
 
-==============================  ==========================================
-Check                           P45
-==============================  ==========================================
-flat_timing, ``func``, SS       setup -46.3 ps, hold -32.4 ps
-flat_timing, ``func``, FF       hold -23.3 ps (TNS -7,457.6 ps)
-flat_timing, ``shift``, SS/FF   hold -15.6 / -1.3 ps
-clock_tree, SS                  tiles 2 to 5 up to 43.7 ps ahead of the
-                                top's mean, against 30 ps
-==============================  ==========================================
+Flat timing first read hold misses that sign-off did not: -23.3 ps at FF
+from ``u_tile0``'s ``response_data[20]`` register into ``g_chain[0]``'s
+``readout_word[20]``, a path with +42.7 ps when the tile is timed by its
+FF view. The check read the tiles' SPEF with ``-path`` and then the top's,
+and the top's part of each net that crosses a tile's edge replaced the
+tile's part: 2,410 drivers were partly annotated, and the tile's port
+buffer on that path saw 0.0 ps of wire. ``checks/flat_spef.py`` now joins
+both parts at the tile pin into one SPEF, and the check fails while any
+driver with a load lacks parasitics (commit 7e2b391). The 5,759
+unannotated drivers that remain have no load: 5,718 CTS dummy loads, 16
+tie cells and 25 unused bus inputs. A SPEF with one boundary net's top
+half removed, and one with a garbled line, each fail the check with exit
+2. The figures on P45 before and after are given in the next table
+(``make checks-flat-timing THREADS=2``, 11 min).
 
-The worst flat hold at FF runs from ``u_tile0``'s ``response_data[20]``
-register into ``g_chain[0]``'s ``readout_word[20]``. Timed with the
-tile's FF view, as sign-off times it, the same path has +42.7 ps. The
-view's arc from ``clk`` to ``response_data[20]`` is 218 ps at 10 fF, the
-tile's late path: the tile alone reads 227.8 ps late and 198.4 ps early
-with 5% OCV, and a view carries one arc for both. Flat timing reads
-164.4 ps from the tile's clock pin, but its port buffer drives only the
-register's pin, with 0.0 ps of wire: the tile's SPEF and the top's SPEF
-meet at the tile's pin, and 2,410 drivers are reported partially
-annotated. Neither figure signs that path off. Flat timing also refers
-the top's port budgets to the clock arrival of a tile register (the
-worst ``shift`` hold starts at ``result_ready`` against
-``u_tile4``'s ``u_level7/b_out[56]``), since it takes the reference over
-every flop of the hierarchy.
+==============================  ======================  ======================
+Figure                          tiles' SPEF by path     joined SPEF
+==============================  ======================  ======================
+partly annotated drivers        2,410                   0
+setup, ``func``, SS             -46.3 ps (TNS -645.2)   -54.4 ps (TNS -281.1)
+hold, ``func``, SS / FF         -32.4 / -23.3 ps        +16.2 / +3.2 ps
+hold, ``shift``, SS / FF        -15.6 / -1.3 ps         +35.9 / +10.8 ps
+setup, ``func``, FF             +179.8 ps               +131.9 ps
+==============================  ======================  ======================
+
+Hold now meets at every corner and mode, and at FF equals sign-off's
++3.2 ps. One setup miss is real: 10 endpoints at SS in ``func``, 8 of them
+``scan_in`` wires from the south edge into the tiles' first scan flops.
+``scan_in[71]`` has 5.7 kOhm and 34 fF of top wire from its port buffer
+to ``u_tile7``, and the tile's first hold buffer takes 221 ps on that
+edge. The other two are the tiles' ``u_input/held_first`` (``u_tile2``
+-9.2 ps, ``u_tile0`` -2.3 ps). Sign-off, which times each tile by its
+Liberty view, passes them. Repeaters on the long ``scan_in`` wires at
+the top would shorten that edge; they were not tried, since they need the
+top routed again.
