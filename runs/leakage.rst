@@ -83,9 +83,9 @@ ECO used up setup at SS from +22.0 to +10.1 ps.
 The top's recovery ran on P45's final database with the tile's recovered
 views (``make promontory-leakage THREADS=4``, 22 min; P45L, commit
 182284e). A database keeps the macro abstracts that it was built with,
-and the first sign-off run of the recovery failed ``macros`` on it: the top's database held the
-closed tile's abstract, which differs from the recovered tile's only in
-the obstructions on the six implant layers. The recovery now moves the
+and the first sign-off run of the recovery failed ``macros`` on it. The
+top's database held the closed tile's abstract, which differs from the
+recovered tile's only in the obstructions on the six implant layers. The recovery now moves the
 eight tile instances to the recovered abstract, read as a library of its
 own, and removes the closed one (``flow/leakage.tcl``). A first attempt to
 read the final layout from its DEF with the recovered abstracts was
