@@ -307,9 +307,12 @@ if {$mode eq "func" && [info exists trim_macro_master]} {
 # there, and the flat hierarchy found the slow edge of a long top wire
 # into a tile's first buffer costing more than the view shows (221 ps for
 # a BUFx2 behind 5.7 kOhm and 34 fF). A wire from one driver to one macro
-# pin that is longer than macro_wire_length gets repeaters at even steps
-# on the straight line back to its driver, each moved clear of the
-# macros.
+# pin that is longer than macro_wire_length gets its first repeater beside
+# the pin, so that the pin sees the repeater's own edge, and the others at
+# even steps on the straight line back to its driver, each moved clear of
+# the macros. Repeaters at even steps alone left the last segment's edge
+# at the pin: 170.1 ps of slew into u_tile6's input buffer, which then
+# took 98.9 ps at SS (P46, flat timing).
 if {$mode eq "func" && [info exists macro_wire_length]} {
   set units [[ord::get_db_block] getDefUnits]
   set macro_repeaters 0
@@ -329,9 +332,9 @@ if {$mode eq "func" && [info exists macro_wire_length]} {
       if {$steps < 2} continue
       incr macro_wires
       utl::info FLW 94 [format "%.1f um from %s to %s/%s, %d repeaters" $length \
-        [[$driver getInst] getName] [$inst getName] [[$iterm getMTerm] getName] [expr {$steps - 1}]]
+        [[$driver getInst] getName] [$inst getName] [[$iterm getMTerm] getName] $steps]
       set load $iterm
-      for {set step 1} {$step < $steps} {incr step} {
+      for {set step 0} {$step < $steps} {incr step} {
         set fraction [expr {double($step) / $steps}]
         lassign [clear_of_macros \
           [expr {$load_x + ($driver_x - $load_x) * $fraction}] \
@@ -343,6 +346,36 @@ if {$mode eq "func" && [info exists macro_wire_length]} {
   }
   utl::info FLW 95 "$macro_repeaters repeaters on $macro_wires long wires into macro pins"
   repair_step macro_wires
+}
+
+# Long wires from input ports (func round, blocks that set input_wire_buffer)
+# The constraints' driving cell drives the whole wire from an input port
+# to its load, and a slow edge arrives there: scan_in[56] drove 17.4 fF in
+# 70.1 ps, with 159.4 ps of slew at the BUFx12 that it feeds, which then
+# took 78.6 ps at SS (P46, flat timing). An input port with one load more
+# than port_wire_length away gets a buffer beside the port.
+if {$mode eq "func" && [info exists input_wire_buffer]} {
+  set units [[ord::get_db_block] getDefUnits]
+  set input_buffers 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+    set net [$port getNet]
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} continue
+    set load [lindex [$net getITerms] 0]
+    set box [$port getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [pin_center $load] load_x load_y
+    set length [expr {double(abs($port_x - $load_x) + abs($port_y - $load_y)) / $units}]
+    if {$length <= $port_wire_length} continue
+    utl::info FLW 98 [format "%.1f um from %s to %s/%s" $length [$port getName] \
+      [[$load getInst] getName] [[$load getMTerm] getName]]
+    lassign [clear_of_macros $port_x $port_y] x y
+    buffer_ahead $load $input_wire_buffer input_wire $x $y SIGNAL
+    incr input_buffers
+  }
+  utl::info FLW 99 "$input_buffers buffers beside input ports with long wires"
+  repair_step input_wires
 }
 
 repair_design

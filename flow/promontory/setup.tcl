@@ -384,9 +384,13 @@ set trim_delay_buffer BUFx2_ASAP7_75t_L
 set trim_delay_step   19.5
 # Scan inputs run from the south edge to the tiles' north pins, up to
 # 216 um from their last repeater (P45); on the flat hierarchy the slow
-# edge of such a wire missed setup by up to 54.4 ps at SS.
+# edge of such a wire missed setup by up to 54.4 ps at SS. BUFx4 repeaters
+# took 74 to 92 ps a step and left 170 ps of slew at a pin (P46): BUFx12
+# repeaters, the first beside the pin, and a BUFx12 beside each of the
+# eight scan ports whose wire runs 85 to 137 um to its first load.
 set macro_wire_length 100
-set macro_wire_buffer BUFx4_ASAP7_75t_R
+set macro_wire_buffer BUFx12_ASAP7_75t_R
+set input_wire_buffer BUFx12_ASAP7_75t_R
 # P41 stopped twice on DRT-1231 in an incremental detailed route, at pins
 # that no repair touched, and one incremental route of the top costs as
 # much as a fresh one (P41a). The repair's route starts again from the
