@@ -171,7 +171,7 @@ $(1)-leakage: $$($(1)_OUT)/leakage/leakage_tt.rpt $$($(1)_OUT)/leakage/$(1).gds 
               $$(foreach corner,ss tt ff,$$($(1)_OUT)/leakage/views/$(1)_$$(corner).lib)
 
 $$($(1)_OUT)/leakage/inputs.sha: $$($(1)_OUT)/final/$(1).odb $$($(1)_LEAKAGE_FILES) FORCE
-	$$(call stamp,$$@,$$< $$($(1)_OUT)/final/$(1).spef flow/leakage.tcl flow/finish.tcl $$($(1)_FILES) $$($(1)_LEAKAGE_FILES),$$($(1)_SETUP),$(SECTIONS_leakage),$$(OPENROAD_VERSION))
+	$$(call stamp,$$@,$$< $$($(1)_OUT)/final/$(1).spef flow/leakage.tcl flow/view_pins.tcl flow/finish.tcl $$($(1)_FILES) $$($(1)_LEAKAGE_FILES),$$($(1)_SETUP),$(SECTIONS_leakage),$$(OPENROAD_VERSION))
 $$($(1)_OUT)/leakage/$(1).odb: $$($(1)_OUT)/leakage/inputs.sha
 	rm -f $$@
 	time $$($(1)_ENV) FLOW_LEAKAGE=1 FLOW_MODE=func $(OPENROAD) flow/leakage.tcl > $$(@D)/func.log 2>&1 || { tail -20 $$(@D)/func.log; exit 1; }
@@ -188,7 +188,7 @@ endef
 define eco_stage
 .PHONY: $(1)-eco
 $$($(1)_OUT)/eco/inputs.sha: $$($(1)_OUT)/repair/$(1).odb FORCE
-	$$(call stamp,$$@,$$< $$($(1)_OUT)/repair/shift/$(1).spef flow/eco.tcl $$($(1)_FILES),$$($(1)_SETUP),$(SECTIONS_eco),$$(OPENROAD_VERSION))
+	$$(call stamp,$$@,$$< $$($(1)_OUT)/repair/shift/$(1).spef flow/eco.tcl flow/view_pins.tcl $$($(1)_FILES),$$($(1)_SETUP),$(SECTIONS_eco),$$(OPENROAD_VERSION))
 $$($(1)_OUT)/eco/$(1).odb: $$($(1)_OUT)/eco/inputs.sha
 	rm -f $$@
 	time $$($(1)_ENV) FLOW_MODE=func $(OPENROAD) flow/eco.tcl > $$(@D)/func.log 2>&1 || { tail -20 $$(@D)/func.log; exit 1; }

@@ -16,12 +16,23 @@
 # tiles read -32.3 ps at SS once routed, and seven of them in SLVT met
 # setup again in a probe on the final database).
 #
+# Paths into a partition's input pins keep a wider margin, since its
+# timing views carry none of the 5% derates that the constraints put on
+# the partition's own cells and wires: the tile's SS view written with
+# the derates and again with them set to 1 came out the same but for its
+# name (probe on T13). On P46, u_tile0/rst_n read +29.8 ps at SS in the
+# view, and flat timing read -3.4 ps at its held_first register. Of the
+# 33.2 ps between them, 26.0 ps is the derate on the 301.8 ps data path
+# and 219.9 ps clock path behind the pin; the rest is the pin's 90 ps
+# edge, which the view's setup arc does not follow.
+#
 # One session a mode. The functional session swaps; the shift session sets
 # the swaps back, reads its start figures, swaps again and checks them.
 # Either fails where a worst slack falls below its floor or a total slack
 # gets worse.
 
 source $::env(FLOW_DIR)/lib/stage.tcl
+source $::env(FLOW_DIR)/view_pins.tcl
 set ::clock_tree_built 1
 set eco  $flow_out/eco
 set mode $::env(FLOW_MODE)
@@ -109,6 +120,24 @@ proc timing_misses {start now} {
   return $misses
 }
 
+# Cells on the given paths that may change flavour: registers, clock
+# gates, macros and the clock network keep theirs
+proc path_cells {path_ends} {
+  set cells {}
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [[$inst getMaster] getName]
+      if {[$inst isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      lappend cells [$inst getName]
+    }
+  }
+  return $cells
+}
+
 # Swap lists, one line a cell: instance, start master, swapped master, split
 # at tabs, since a Tcl list loses the backslashes of escaped names
 proc read_swaps {file} {
@@ -156,25 +185,28 @@ if {$mode eq "func"} {
     if {!$changed} break
   }
   # Setup at the slow corner: each cell on the worst path to an endpoint
-  # under eco_setup_margin takes the next faster flavour, a round at a
-  # time, while the worst slack improves. Registers, clock gates and the
-  # clock network keep theirs.
+  # under eco_setup_margin, or to an input pin of eco_view_master under
+  # eco_view_setup_margin, takes the next faster flavour, a round at a
+  # time, while either misses its margin.
   if {[info exists eco_setup_margin]} {
     set corner [lindex [dict keys $timing_corners] 0]
+    set view_pins {}
+    if {[info exists eco_view_master]} {
+      set view_pins [master_input_pins $eco_view_master]
+      utl::info FLW 116 [format "%d input pins of %s keep %.1f ps of setup at %s" \
+        [llength $view_pins] $eco_view_master $eco_view_setup_margin $corner]
+    }
     for {set round 1} {$round <= 4} {incr round} {
       set worst_before [lindex [corner_slack $corner max] 0]
-      set candidates {}
-      foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count 200 \
-                          -endpoint_path_count 1 -slack_max $eco_setup_margin] {
-        foreach pin [[$path_end path] pins] {
-          if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
-          set inst [sta::sta_to_db_inst [$pin instance]]
-          set master [[$inst getMaster] getName]
-          if {[$inst isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} continue
-          set net [[sta::sta_to_db_pin $pin] getNet]
-          if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-          lappend candidates [$inst getName]
-        }
+      # A search frees the paths of the one before it, so each search's
+      # cells are taken before the next
+      set candidates [path_cells [find_timing_paths -path_delay max -corner $corner \
+                        -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin]]
+      if {[llength $view_pins]} {
+        lappend candidates {*}[path_cells [find_timing_paths -path_delay max -corner $corner \
+                                 -to $view_pins -group_path_count 1000 -endpoint_path_count 1 \
+                                 -slack_max $eco_view_setup_margin]]
+        set view_before [pins_worst_slack $corner $view_pins]
       }
       set changed 0
       foreach name [lsort -unique $candidates] {
@@ -194,7 +226,14 @@ if {$mode eq "func"} {
       set worst_after [lindex [corner_slack $corner max] 0]
       utl::info FLW 115 [format "Setup round %d: %d swaps, worst slack %.1f to %.1f ps at %s" \
         $round $changed $worst_before $worst_after $corner]
-      if {!$changed || $worst_after >= $eco_setup_margin} break
+      set view_met 1
+      if {[llength $view_pins]} {
+        set view_after [pins_worst_slack $corner $view_pins]
+        utl::info FLW 117 [format "Setup round %d: worst slack at the input pins of %s %.1f to %.1f ps" \
+          $round $eco_view_master $view_before $view_after]
+        set view_met [expr {$view_after >= $eco_view_setup_margin}]
+      }
+      if {!$changed || ($worst_after >= $eco_setup_margin && $view_met)} break
     }
   }
 

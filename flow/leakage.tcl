@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source $::env(FLOW_DIR)/lib/stage.tcl
+source $::env(FLOW_DIR)/view_pins.tcl
 set ::clock_tree_built 1
 set leakage $flow_out/leakage
 file mkdir $leakage
@@ -188,7 +189,16 @@ proc check_violations {check} {
   return [regexp -all -line {\(VIOLATED\)\s*$} $text]
 }
 
-# Worst and total slack of every corner on both sides
+# Paths into the input pins of leakage_view_master keep
+# leakage_view_setup_margin at the slow corner, as in the ECO, since the
+# partition's views carry none of its derates.
+set view_pins {}
+if {[info exists leakage_view_master]} {
+  set view_pins [master_input_pins $leakage_view_master]
+}
+
+# Worst and total slack of every corner on both sides, and the worst slack
+# at the partition's input pins at the slow corner
 proc slack_figures {} {
   set figures [dict create]
   foreach corner [dict keys $::timing_corners] {
@@ -197,6 +207,10 @@ proc slack_figures {} {
       dict set figures ${label}_wns_${corner}_ps $worst
       dict set figures ${label}_tns_${corner}_ps $total
     }
+  }
+  if {[llength $::view_pins]} {
+    set corner [lindex [dict keys $::timing_corners] 0]
+    dict set figures view_setup_wns_${corner}_ps [pins_worst_slack $corner $::view_pins]
   }
   return $figures
 }
@@ -214,6 +228,8 @@ proc slack_floors {figures} {
   dict for {name value} $figures {
     if {[string match *_tns_* $name]} {
       dict set floors $name $value
+    } elseif {[string match view_setup* $name]} {
+      dict set floors $name [expr {min($value, $::leakage_view_setup_margin)}]
     } else {
       set margin [expr {[string match setup* $name] ? $::leakage_setup_margin : $::leakage_hold_margin}]
       dict set floors $name [expr {min($value, $margin)}]

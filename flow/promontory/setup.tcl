@@ -343,6 +343,13 @@ set eco_vts {R L SL}
 # swaps along the worst paths. The sign-off command read P45's worst path
 # 2.6 ps below the final stage's own timing, so the margin leaves 5 ps.
 set eco_setup_margin 5
+# Paths into the tiles' input pins keep 40 ps at SS in place of 5, since
+# the tile's views carry none of the 5% derates on its own cells and
+# wires: flat timing read u_tile0/rst_n 33.2 ps worse than the view, 26.0
+# ps of it derate (P46; see the ECO). With 30 ps the pin stayed at 30 ps
+# or more in the view and its register missed by 2.2 ps flat (P47).
+set eco_view_master       $tile_master
+set eco_view_setup_margin 40
 
 # ---------------------------------------------------------------------------
 # Leakage
@@ -352,6 +359,9 @@ set leakage_vts          {R L SL}
 set leakage_setup_margin 10
 set leakage_hold_margin  $hold_margin
 set leakage_batch        64
+# Paths into the tiles' input pins keep the ECO's 40 ps at SS.
+set leakage_view_master       $tile_master
+set leakage_view_setup_margin 40
 
 # The top ships with the tile's recovered views, so its recovery, finish
 # and views read those in place of the closed tile's.
