@@ -191,14 +191,31 @@ proc check_violations {check} {
 
 # Paths into the input pins of leakage_view_master keep
 # leakage_view_setup_margin at the slow corner, as in the ECO, since the
-# partition's views carry none of its derates.
+# partition's views carry none of its derates. The figure is the total of
+# every pin's slack below the margin, which may not get worse, so that no
+# pin loses slack under the margin. A floor on the worst pin alone let the
+# recovery set back 79 of the ECO's 125 swaps, the cells of u_tile0/rst_n
+# among them (P47L's first run).
+
+# Sum of each pin's setup slack below a margin at one corner, in ps, as a
+# negative total (0 when every pin meets the margin)
+proc pins_below_margin {corner pins margin} {
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay max -corner $corner -to $pins \
+                      -group_path_count [llength $pins] -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    set total [expr {$total - ($margin - [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return $total
+}
+
 set view_pins {}
 if {[info exists leakage_view_master]} {
   set view_pins [master_input_pins $leakage_view_master]
 }
 
-# Worst and total slack of every corner on both sides, and the worst slack
-# at the partition's input pins at the slow corner
+# Worst and total slack of every corner on both sides, and the slack below
+# the margin at the partition's input pins at the slow corner
 proc slack_figures {} {
   set figures [dict create]
   foreach corner [dict keys $::timing_corners] {
@@ -210,7 +227,8 @@ proc slack_figures {} {
   }
   if {[llength $::view_pins]} {
     set corner [lindex [dict keys $::timing_corners] 0]
-    dict set figures view_setup_wns_${corner}_ps [pins_worst_slack $corner $::view_pins]
+    dict set figures view_setup_tns_${corner}_ps \
+      [pins_below_margin $corner $::view_pins $::leakage_view_setup_margin]
   }
   return $figures
 }
@@ -228,8 +246,6 @@ proc slack_floors {figures} {
   dict for {name value} $figures {
     if {[string match *_tns_* $name]} {
       dict set floors $name $value
-    } elseif {[string match view_setup* $name]} {
-      dict set floors $name [expr {min($value, $::leakage_view_setup_margin)}]
     } else {
       set margin [expr {[string match setup* $name] ? $::leakage_setup_margin : $::leakage_hold_margin}]
       dict set floors $name [expr {min($value, $margin)}]

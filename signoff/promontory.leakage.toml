@@ -34,8 +34,8 @@ reason = "threshold-voltage swaps on the closed top, with fill placed again to m
 # ---------------------------------------------------------------------------
 # Goals
 # ---------------------------------------------------------------------------
-# TT leakage of the closed top's sign-off run (P46, 1.05698 mW), which the
+# TT leakage of the closed top's sign-off run (P47, 1.06057 mW), which the
 # swapped top must stay below
 [[goal]]
 figure = "leakage_power_mw"
-max    = 1.0569
+max    = 1.0605
