@@ -251,6 +251,13 @@ G13    The port budgets count from the register at the tree's mean     fixed on 
        arrival, but the tree balances each clock gate's branch on its  its registers' centroid and its branch is
        own, so a gate with few registers is clocked early: the result  padded to the target, port registers within
        stream's data register about 160 ps ahead of the mean (P27).    14.3 to 21.2 ps of their mean (R6, not routed)
+G14    The tile's Liberty views carry none of the 5% derates of its    guarded, not fixed: the top's ECO swaps the
+       constraints: written with them and again with them set to 1,    paths into tile pins toward 40 ps of setup at
+       the SS view came out the same but for its name (probe on        SS (24.9 ps left on u_tile7/scan_in[8], all
+       T13). Sign-off times the top against the views, so a path into  SLVT), the leakage recovery takes none below
+       a tile reads better than in flat timing: u_tile0/rst_n +29.8    that, and flat timing passes on P47. Views
+       ps in the view against -3.4 ps flat at held_first (P46), 26.0   with the derates folded into their check arcs
+       ps of it derate on the tile's paths behind the pin.             would need the top rebuilt; not made
 =====  ==============================================================  ==============================================
 
 4. Surviving mutants

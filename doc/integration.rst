@@ -23,8 +23,8 @@ eight ``fakeram_256x128`` SRAMs. The process is ASAP7. The compute clock
 Every figure below names the run that made it, as listed in the
 Promontory-CE run table. The tile is signed off at the 48-tap window (T12,
 rebuilt with the same figures as T13), and so is its leakage recovery (T12L
-and T13L). The top is not signed off. Its figures come from P46, which
-passes every check of the sign-off command in a whole run but the static
+and T13L). The top is not signed off. Its figures come from P46 and P47, as each
+table marks; P47 is the top that ships, and it passes every check of the sign-off command in a whole run but the static
 drop check, whose miss is listed as a fault of that check (section 9.2).
 Section 11 lists every figure that misses its limit. Timing is at SS (0.63 V, 100 C) unless
 a corner is named, and power and drop are at TT (0.70 V).
@@ -455,7 +455,7 @@ response port has no path from input to output. ``scan_en`` and
 ------------------------
 
 The timing results at the ports are given in the next table. The top's
-figures come from P46's whole run of the sign-off command, which leaves
+figures come from P47's whole run of the sign-off command, which leaves
 the top open on its static drop check alone.
 
 ==========  ======================  =========================================  =====
@@ -465,11 +465,11 @@ tile        every port budget,      met, with setup +22.0 ps at SS, hold       T
             both modes              +11.2 ps at FF and port skew 7.6 ps
 tile ECO    every port budget,      met, with setup +10.1 ps at SS and hold    T12L
             both modes              +11.1 ps at FF
-top         every port budget,      met, with setup +4.3 ps at SS (the top's   P46
-            both modes              worst path), hold +3.2 ps at FF,
-                                    ``shift`` setup +193.0 ps and hold
-                                    +3.2 ps, port registers within 16.7 ps of
-                                    their mean at SS and 25.2 ps at FF
+top         every port budget,      met, with setup +9.3 ps at SS (the top's   P47
+            both modes              worst path), hold +3.9 ps at FF,
+                                    ``shift`` setup +205.0 ps and hold
+                                    +3.9 ps, port registers within 19.4 ps of
+                                    their mean at SS and 26.0 ps at FF
 ==========  ======================  =========================================  =====
 
 In T12L the ``rst_n`` setup is 4.3 ps tighter at SS than in T12, and
@@ -555,11 +555,11 @@ tile, total after its ECO          24.407 mW                   T12L
 tile, clock network                4.82 mW                     T12
 tile, leakage                      0.015673 mW                 T12
 tile, leakage after its ECO        0.011562 mW (-26.2%)        T12L
-top, total                         256.34 mW                   P46
-top, leakage                       1.0570 mW, of which the     P46
+top, total                         256.34 mW                   P47
+top, leakage                       1.0606 mW, of which the     P47
                                    SRAMs' model gives 1.0312
-top, own cells' leakage            0.02009 mW                  P46
-top, own cells' leakage after      0.01911 mW (-4.9%)          P46L
+top, own cells' leakage            0.02190 mW                  P47
+top, own cells' leakage after      0.02031 mW (-7.3%)          P47L
 its ECO
 =================================  ==========================  =====
 
@@ -571,12 +571,13 @@ Level              SLVT    LVT     RVT     Run
 =================  ======  ======  ======  =====
 tile               1.24%   2.97%   95.79%  T12
 tile after ECO     0.18%   2.83%   96.99%  T12L
-top                0.01%   4.53%   95.45%  P46
-top after ECO      0.00%   3.46%   96.54%  P46L
+top                0.06%   4.59%   95.35%  P47
+top after ECO      0.04%   3.51%   96.46%  P47L
 =================  ======  ======  ======  =====
 
-The top holds nine SLVT cells, the driver that its electrical ECO swapped
-and eight cells that its setup swaps took there; its recovery leaves four.
+The top holds 52 SLVT cells, the driver that its electrical ECO swapped
+and the cells that its setup swaps took there, most on the scan wires
+into the tiles; its recovery leaves 32.
 
 9.2 Static drop
 ---------------
@@ -590,11 +591,11 @@ Level  Rail  Drop                Share  Check                                   
 =====  ====  ==================  =====  ==========================================  =====
 tile   VDD   0.365% (2.56 mV)    1.0%   sign-off command                            T12
 tile   VSS   0.364% (2.55 mV)    1.0%   sign-off command                            T12
-top    VDD   1.062% (7.43 mV)    2.0%   project's drop check, each tile drawn at    P46
+top    VDD   1.062% (7.43 mV)    2.0%   project's drop check, each tile drawn at    P47
                                         its V6 drops
-top    VSS   1.935% (13.55 mV)   2.0%   project's drop check                        P46
-top    VDD   3.682% (25.8 mV)    2.0%   sign-off command, not signed off            P46
-top    VSS   3.873% (27.1 mV)    2.0%   sign-off command, not signed off            P46
+top    VSS   1.936% (13.55 mV)   2.0%   project's drop check                        P47
+top    VDD   3.682% (25.8 mV)    2.0%   sign-off command, not signed off            P47
+top    VSS   3.873% (27.1 mV)    2.0%   sign-off command, not signed off            P47
 =====  ====  ==================  =====  ==========================================  =====
 
 The project's drop check draws each tile at 24.474 mW at its V6 drops and
@@ -653,15 +654,26 @@ points apply to the views.
 * The Liberty views are written from the ``func`` constraints, one corner
   a session, and give each level's own clock-tree path as its clock
   latency (section 4.2).
+* The Liberty views carry no on-chip variation. ``write_timing_model``
+  leaves out the constraints' 5% derates: the tile's SS view written with
+  them and again with them set to 1 came out the same but for its name
+  (probe on T13). A path into a level's input pin therefore reads better
+  against its view than in flat timing. On P46, ``u_tile0/rst_n`` read
+  33.2 ps better at SS, 26.0 ps of it the derate on the tile's own 301.8
+  ps data path and 219.9 ps clock path behind the pin. The top's ECO and
+  leakage recovery keep 40 ps of setup at SS at every tile input pin for
+  that reason. A chip team that times the top by its views should keep a
+  margin of its own at the top's inputs, or derate the views' check arcs.
 * The top's GDS holds the tile's GDS and leaves each SRAM as an empty
   black box, since the kit has no SRAM layout.
 * The netlists leave out the physical-only cells, such as fill, decap and
   taps.
-* The top's views in ``build/promontory`` are P46's, built on T13's tile.
+* The top's views in ``build/promontory`` are P47's, built on T13's tile.
   Between its repair after the route and its final stage the top runs an
   ECO (``make promontory-eco``), which swaps a driver's threshold flavour
   where a pin is over its slew or capacitance limit, and the cells of the
-  worst paths where setup at SS is under 5 ps.
+  worst paths where setup at SS is under 5 ps, or under 40 ps at a tile
+  input pin.
 
 11. Estimates and open items
 ============================
@@ -688,15 +700,10 @@ Each stands in the sign-off pending list.
 ========================  ============================================================  =====
 Item                      Figure                                                        Run
 ========================  ============================================================  =====
-static drop, sign-off     3.682% on VDD and 3.873% on VSS, with each tile's current     P46
+static drop, sign-off     3.682% on VDD and 3.873% on VSS, with each tile's current     P47
 command                   drawn at one node per strap (section 9.2)
-flat timing of the        setup -39.7 ps at SS in ``func`` on 9 endpoints, 8 of them    P46
-hierarchy                 ``scan_in`` wires into the first scan flops of tiles 5 to 7
 ========================  ============================================================  =====
 
-The flat figures are the project's own check, on one SPEF joined at the
-tile pins. Sign-off times each tile by its Liberty view and passes the
-same paths, and flat hold meets at every corner and mode. The ``scan_in``
-misses lie on the top's own wires from the south edge to the tiles, and
-in ``func``, where ``scan_in`` is not used. In ``shift`` they meet. The
-clock check passes at SS, TT and FF on P46.
+Flat timing of the hierarchy, the project's own check on one SPEF joined
+at the tile pins, passes on P47 at SS and FF in both modes (setup +4.1 ps
+at SS in ``func``), and so does the clock check at SS, TT and FF.

@@ -164,3 +164,50 @@ A whole run with ``--record`` (12 cores, 28 min) gave::
 
 with ``frozen`` at 0 changes, the goal met and ``ir`` at 3.672% on VDD
 and 3.862% on VSS, the ``tool:`` row of the closed top.
+
+The recovery ran again on P47 (commit cf271d5, ``make
+promontory-leakage THREADS=8``, 21 min for the top after 8 min for the
+tile's recovery, which came out byte for byte the same), with the goal
+moved to 1.0605 mW, under P47's 1.06057 mW. Since P47's ECO keeps 40 ps of
+setup at SS at the tile input pins (``runs/top_repair.rst``, section 6),
+the recovery may not make any pin's slack below that margin worse. Its
+first run floored only the worst pin's slack and set back 79 of the ECO's
+125 swaps, the cells of ``u_tile0/rst_n``'s path among them; the second
+holds the total below the margin over all 656 pins (-15.1 ps at the
+start, -15.0 ps after). The functional session kept 967 swaps and left 200
+candidates as they were (780 timing checks), then set one back for the
+slew limit, leaving 966 (946 LVT to RVT, 9 SLVT to RVT, 11 SLVT to LVT);
+the shift session kept all 966.
+
+================================  ====================  ====================
+Figure                            P47 (final)           P47L
+================================  ====================  ====================
+TT leakage (sign-off ``power``)   1.0606 mW             1.0580 mW (-0.25%)
+TT leakage, flow                  1.05310 mW            1.05151 mW
+TT leakage, own cells (flow,      0.02190 mW            0.02031 mW (-7.3%)
+less the SRAMs' 1.0312 mW)
+TT power on the workload          256.34 mW             255.79 mW
+setup at SS, ``func``             +9.3 ps               +5.3 ps
+hold at FF, ``func``              +3.9 ps               +3.9 ps
+setup / hold, ``shift``           +205.0 / +3.9 ps      +205.1 / +3.9 ps
+SLVT / LVT / RVT share of cells   0.06 / 4.59 / 95.35%  0.04 / 3.51 / 96.46%
+cells added, removed, moved       -                     0, 0, 0
+DRC, LVS, router                  0, pass, 0            0, pass, 0
+================================  ====================  ====================
+
+A whole run with ``--record`` (10 cores, 29 min) gave::
+
+  SIGNOFF OPEN promontory.leakage (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+with ``frozen`` at 0 changes, the goal met (1.058 mW) and ``ir`` at
+3.672% on VDD and 3.862% on VSS, the ``tool:`` row of the closed top.
+
+Flat timing of the recovered top, a probe of the project's check with
+``CHECK_STAGE=leakage`` at SS in ``func`` only (``make checks`` judges
+the final stage), misses setup by 9.4 ps on ``result_ready`` into the
+result stream's clock-gate enable, a top path whose cells the recovery
+took back to RVT within sign-off's floor (+5.3 ps in the views). The flat
+check's input delay counts from a tile flop at 544.7 ps, against the top
+registers' mean of 530.1 ps at SS that sign-off's budgets count from, so
+14.6 ps of the miss is that reference. No fix was run; flat hold there
+meets (+20.4 ps).

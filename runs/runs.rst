@@ -11,7 +11,7 @@ Promontory-CE run table
 
 Every run below was made on 2026-12-20 (P31 to P40 and T11 to T12 on
 2026-12-21, P40's sign-off, P41, P42, T12L, T13, T13L, P43 and P45 on
-2026-12-22, P45L, P46 and P46L on 2026-12-23) from the committed flow of
+2026-12-22, P45L, P46, P46L, P47 and P47L on 2026-12-23) from the committed flow of
 its time, with the thread count given. Timing is at
 SS (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at FF
 with 8 ps. Utilization follows
@@ -123,6 +123,11 @@ P46   promontory          eco             +5.1        0             +3.2        
 P46   promontory          final           +5.1        0             +3.2        -         0       86,504  82.80      top_repair
 P46   promontory          sign-off        +4.3        0             +3.2        -         0       86,504  82.80      top_repair
 P46L  promontory          sign-off        +4.4        0             +3.2        -         0       86,504  82.80      leakage
+P47   promontory          repair          +0.4        0             +5.3        -         0       86,593  -          top_repair
+P47   promontory          eco             +6.6        0             +3.9        -         0       86,593  -          top_repair
+P47   promontory          final           +6.6        0             +3.9        -         0       86,593  82.83      top_repair
+P47   promontory          sign-off        +9.3        0             +3.9        -         0       86,577  82.83      top_repair
+P47L  promontory          sign-off        +5.3        0             +3.9        -         0       86,577  82.83      leakage
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -266,6 +271,21 @@ signal net (0 violations after 39 iterations, 1 h 52 min), which read
 P46L is the top's leakage recovery on P46 (``make promontory-leakage
 THREADS=4``, 28 min) with a whole sign-off run with ``--record`` (12
 cores, 28 min), SIGNOFF OPEN with only ``ir`` open.
+
+P47 is P46's routed database (P43's route) with the repair of commit
+ee24c96, which puts BUFx12 repeaters on long wires into the tiles with the
+first beside the pin and a buffer beside each long input port, and the
+ECO stage of commit 00adf87, which also keeps 40 ps of setup at SS at the
+tile input pins (``make promontory-repair THREADS=12``, 2 h 3 min, then
+``make promontory THREADS=12``, 6 min, in the main build folder). Its
+repair row gives the functional round's figures on Steiner estimates, its
+eco row the ECO stage's on the repair's extraction after the route of
+every signal net (0 violations after 39 iterations, 1 h 53 min), which
+read -57.4 ps at SS before the swaps. Its sign-off row is a whole run with
+``--record`` (7 cores, 46 min), SIGNOFF OPEN with only ``ir`` open.
+P47L is the top's leakage recovery on P47 of commit cf271d5 (``make
+promontory-leakage THREADS=8``) with a whole sign-off run with
+``--record`` (10 cores, 29 min), SIGNOFF OPEN with only ``ir`` open.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

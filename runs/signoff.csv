@@ -28,34 +28,34 @@ correlator_tile.leakage,wire_length_um,139798
 promontory,bench_latency_cycles,12
 promontory,bench_ranking_cycles,1072
 promontory,bench_subfield_cycles,160
-promontory,cell_area_um2,11534.5
+promontory,cell_area_um2,11571.1
 promontory,core_area_um2,128705
 promontory,die_area_um2,129094
 promontory,excepted_endpoints,436
 promontory,exceptions,16
-promontory,hold_slack_ns,0.00319
+promontory,hold_slack_ns,0.003911
 promontory,latency_spread_cycles,0
 promontory,max_delays_ns,0.888
 promontory,period_ns,0.888
-promontory,power_mw,256.341
-promontory,setup_slack_ns,0.004306
+promontory,power_mw,256.345
+promontory,setup_slack_ns,0.009327
 promontory,synth_cells,73585
 promontory,timed_endpoints,53911
-promontory,wire_length_um,796892
+promontory,wire_length_um,796992
 promontory.leakage,bench_latency_cycles,12
 promontory.leakage,bench_ranking_cycles,1072
 promontory.leakage,bench_subfield_cycles,160
-promontory.leakage,cell_area_um2,11534.5
+promontory.leakage,cell_area_um2,11571.1
 promontory.leakage,core_area_um2,128705
 promontory.leakage,die_area_um2,129094
 promontory.leakage,excepted_endpoints,436
 promontory.leakage,exceptions,16
-promontory.leakage,hold_slack_ns,0.00319
+promontory.leakage,hold_slack_ns,0.003911
 promontory.leakage,latency_spread_cycles,0
 promontory.leakage,max_delays_ns,0.888
 promontory.leakage,period_ns,0.888
-promontory.leakage,power_mw,255.783
-promontory.leakage,setup_slack_ns,0.004415
+promontory.leakage,power_mw,255.786
+promontory.leakage,setup_slack_ns,0.005289
 promontory.leakage,synth_cells,73585
 promontory.leakage,timed_endpoints,53911
-promontory.leakage,wire_length_um,796892
+promontory.leakage,wire_length_um,796992

@@ -568,3 +568,119 @@ DRC, LVS, router                0 (258 rules), pass, 0  0 (258 rules), pass, 0
 The project's own drop check reads 1.062% on VDD and 1.935% on VSS on
 P46 (``make checks-ir``), and utilization (54.75%), channels (8.856 um)
 and scan shift through all 85 chains pass, as on P45.
+
+6. Strong repeaters at the tile pins and the views' missing derate (P47)
+=========================================================================
+
+P46's flat misses were read stage by stage (probe with OpenSTA on the
+flat check's joined SPEF). On the worst, ``scan_in[56]`` into
+``u_tile6``, the port's driving cell drove 17.4 fF to ``wire2324``
+(70.1 ps, 159.4 ps of slew), ``wire2324`` (BUFx12) then took 78.6 ps on
+that edge, the BUFx4 repeater ``macro_wire_88`` took 75.7 ps and left
+170.1 ps of slew at the tile pin, and the tile's first buffer
+``input3090`` took 98.9 ps on it. The eight scan ports of tiles 6 and 7
+run 85 to 137 um to their first load. The one miss off the scan wires,
+``u_tile0``'s ``held_first`` (-3.4 ps), lies behind ``u_tile0/rst_n``,
+which the view read at +29.8 ps: 33.2 ps better than flat. The tile's SS
+view written with its constraints' 5% derates and again with them set
+to 1 came out the same but for its name (probe on T13), so
+``write_timing_model`` leaves the derates out; 26.0 ps of the gap is the
+derate on the 301.8 ps data path and 219.9 ps clock path behind the pin
+(the tile's own timing at SS without derates), and the rest the pin's
+90 ps edge, which the view's setup arc does not follow. The finding is G14
+of the design review.
+
+Two changes followed:
+
+* commit ee24c96: the repair's long wires into macro pins get their first
+  repeater beside the pin and BUFx12 in place of BUFx4 (196 repeaters on
+  81 wires), and each input port whose one load lies more than 80 um away
+  gets a BUFx12 beside the port (8 scan ports). A trial of the
+  functional round on P46's route gave every scan pin of tiles 4 to 7 14
+  ps of slew on placement estimates, against 58 to 103 ps before.
+* commit 00adf87: the ECO's setup pass also takes the cells of the worst
+  path to each tile input pin under 40 ps at SS to their next faster
+  flavour, and the leakage recovery keeps those pins' slack (commit
+  cf271d5, see below). A trial on P46's repaired database with a margin of
+  30 ps (56 swaps) brought flat setup at SS from -39.7 to -3.2 ps, with
+  ``held_first`` met and two scan wires that still had BUFx4 repeaters
+  left.
+
+P47 is P46's routed database (P43's route) with both changes, built by
+``make promontory-repair THREADS=12`` and then ``make promontory
+THREADS=12`` in the main build folder. The functional round added 236
+cells and changed 360 nets (setup +0.4 ps at SS and hold +5.3 ps at FF on
+Steiner estimates), and the route of every signal net from its guides
+ended with no violation after 39 iterations in 6,777 s (1 h 53 min)::
+
+  15006 1282 627 42 12 11 11 10 6 6 6 6 4 4 5 4 4 4 2 2 2 2 2 2 2 2 2 2 2 2 1 1 1 1 1 1 1 1 0
+
+Routed, the BUFx12 chains read -57.4 ps at SS in the views (TNS -172.8
+ps), each 100 um step taking 62 to 86 ps on its routed wire. The ECO
+with a margin of 30 ps swapped 94 cells and gave setup +6.6 ps at SS,
+and flat timing then missed only ``held_first`` by 2.2 ps, since
+``u_tile0/rst_n`` stayed above 30 ps in the view. With 40 ps the ECO
+swapped 125 cells (73 RVT to LVT, 22 RVT to SLVT, 30 LVT to SLVT, among
+them ``place10047`` for its slew) in two rounds: setup -57.4 to +6.6 ps
+at SS, hold unchanged (+17.0 ps at SS and +3.9 ps at FF in ``func``,
++8.5 ps at FF in ``shift``). The tile pins' worst slack stays at 24.9 ps,
+on ``u_tile7/scan_in[8]``, whose four BUFx12 cells are all SLVT already.
+P47's final stage reads setup +6.6 ps at SS, hold +3.9 ps at FF, 86,593
+cells (95.3% RVT, 4.6% LVT, 52 SLVT) and 82.83% by the flow's count. The
+project's own checks on P47 read (``make checks-flat-timing
+checks-clock-tree THREADS=2``, and utilization, channels, ir and scan
+shift at 2 threads):
+
+==============================  =======================  =======================
+Figure                          P46                      P47
+==============================  =======================  =======================
+flat setup, ``func``, SS        -39.7 ps (TNS -148.9)    +4.1 ps
+flat hold, ``func``, SS / FF    +19.0 / +3.2 ps          +20.3 / +3.9 ps
+flat setup, ``func``, FF        pass                     +158.4 ps
+flat ``shift``, SS              pass                     setup +205.0, hold
+                                                         +41.9 ps
+flat ``shift``, FF              pass                     setup +543.0, hold
+                                                         +11.6 ps
+clock check, SS / TT / FF       pass                     pass
+tile flops against the top      -27.6 to +9.9 ps         -25.3 to +10.9 ps
+registers' mean, SS
+same at TT / FF                 -2.3 to +32.9 /          -0.3 to +33.5 /
+                                +10.8 to +46.3 ps        +10.3 to +46.8 ps
+top registers' skew at SS       56.7 ps                  56.8 ps
+drop onto the tiles, VDD / VSS  1.062 / 1.935%           1.062 / 1.936%
+utilization (own count)         54.75%                   54.78%
+==============================  =======================  =======================
+
+Flat timing now passes at SS and FF in both modes, and channels (8.856
+um) and scan shift through all 85 chains pass as before.
+
+A whole run of the sign-off command on P47 with ``--record`` (7 cores,
+46 min, of which DRC 2,540 s) gave::
+
+  SIGNOFF OPEN promontory (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ======================  ======================
+Figure                          P46                     P47
+==============================  ======================  ======================
+setup, ``func``, SS / TT / FF   +4.3 / +138.6 /         +9.3 / +139.2 /
+                                +191.8 ps               +192.0 ps
+hold, ``func``, SS / TT / FF    +15.0 / +10.2 / +3.2    +17.0 / +10.8 / +3.9
+                                ps                      ps
+setup / hold, ``shift``         +193.0 / +3.2 ps        +205.0 / +3.9 ps
+port registers' spread,         16.7 / 20.0 / 25.2 ps   19.4 / 21.0 / 26.0 ps
+SS / TT / FF
+clock slew at TT                42.5 ps                 43.9 ps
+placed cells                    86,488                  86,577
+power on the workload, TT       256.34 mW               256.34 mW
+TT leakage                      1.0570 mW               1.0606 mW
+``ir``, VDD / VSS               3.682 / 3.873%          3.682 / 3.873%
+DRC, LVS, router                0 (258 rules), pass, 0  0 (258 rules), pass, 0
+==============================  ======================  ======================
+
+The worst setup path at SS is now ``corr_data[549]`` from its corridor
+register (+9.3 ps). The new repeaters and the ECO's faster flavours cost 3.6 uW of TT leakage,
+which the top's recovery (``runs/leakage.rst``) takes back in part. The
+recovery's first run on P47 held only the worst tile pin's slack and set
+back 79 of the ECO's 125 swaps, the cells of ``rst_n``'s path among them;
+it now holds the total slack below 40 ps over every tile pin (commit
+cf271d5).
