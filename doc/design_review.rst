@@ -121,14 +121,20 @@ each.
 |       | register handshake perform the last    |           | reset until it has seen the other half's |                              |
 |       | write again.                           |           | reset.                                   |                              |
 +-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
-| C4    | Chains could accept different fields   | moderate  | A join window and a drop window          | +test=fields,                |
-|       | and mix them in one ranking.           |           | (specification 4.3, rules 1 to 5). A     | +test=review                 |
-|       |                                        |           | restart ahead of the first dropped start |                              |
-|       |                                        |           | is not covered, and it is flagged.       |                              |
+| C4    | Chains could accept different fields   | moderate  | A join window, a drop window and a       | +test=fields,                |
+|       | and mix them in one ranking.           |           | restart window (specification 4.3, rules | +test=review, cases          |
+|       |                                        |           | 1 to 5). A chain that cannot complete    | ``leave_in_drop_window``,    |
+|       |                                        |           | the field with the others leaves it, and | ``leave_before_drop``,       |
+|       |                                        |           | ``STATUS.MISSING`` is set.               | ``leave_after_restart`` and  |
+|       |                                        |           |                                          | ``restart_at_done``          |
 +-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
 | C5    | The time at which new values of S, R,  | moderate  | They are latched when a field opens, and | +test=fields                 |
 |       | the chain mask and the threshold take  |           | later writes apply to the next field     |                              |
 |       | effect was not stated.                 |           | (specification 4.3, rule 1).             |                              |
++-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
+| C6    | ``STATUS`` showed its flags a cycle    | minor     | ``STATUS`` takes the state and the       | +test=fields                 |
+|       | after the state and chains that the    |           | chains a cycle late too, so one read     |                              |
+|       | same event changed.                    |           | shows one cycle (interface 6.3).         |                              |
 +-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
 | W1    | A field whose next ``sample_first``    | minor     | Fixed in the specification. The ranking  | +test=review, case           |
 |       | comes in group 140 of its last         |           | time counts from group 139 of the last   | ``early_next_all``: 160      |
@@ -144,14 +150,14 @@ each.
 |       | in groups 140 to 143 exceeded the      |           |                                          |                              |
 |       | figure.                                |           |                                          |                              |
 +-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
-| W2    | A ``response_done`` one group early    | minor     | Case ``restart_at_done``. Chain 0        | +test=review, case           |
-|       | (group 138) passed every top-level     |           | restarts on group 139 of its last        | ``restart_at_done``: passes; |
-|       | run, because the top reads word 11     |           | subfield and ranks its new field, and    | tile bench +test=fields:     |
-|       | long after it is written, and no top   |           | chain 2 drops a start on group 140. The  | passes                       |
-|       | case started a field on group 139 of a |           | tile bench already checks the pulse's    |                              |
-|       | last subfield. Such a start must       |           | group.                                   |                              |
-|       | restart the chain, while a start on    |           |                                          |                              |
-|       | group 140 is dropped.                  |           |                                          |                              |
+| W2    | A ``response_done`` one group early    | minor     | Case ``restart_at_done``. Chain 0 starts | +test=review, case           |
+|       | (group 138) passed every top-level     |           | again on group 139 of its last subfield, | ``restart_at_done``: passes; |
+|       | run, because the top reads word 11     |           | as chains 1 and 2 absorb, so it leaves   | tile bench +test=fields:     |
+|       | long after it is written, and no top   |           | the field unranked, and chain 2 drops a  | passes                       |
+|       | case started a field on group 139 of a |           | start on group 140. The tile bench       |                              |
+|       | last subfield. Such a start must cut   |           | already checks the pulse's group.        |                              |
+|       | the chain's last subfield, while a     |           |                                          |                              |
+|       | start on group 140 is dropped.         |           |                                          |                              |
 +-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
 
 The areas of the window change in which no fault was found are given in the

@@ -343,8 +343,9 @@ field registers.
 ``hresetn`` is active low and must be released synchronously to ``hclk``,
 as AHB-Lite requires. It is timed like the bus inputs and used directly by
 the bus half, which takes a transfer in the first ``hclk`` cycle after
-release. That first transfer may have more wait states than usual while
-each half of the register handshake finishes its reset. While ``hresetn``
+release. That first transfer waits no longer than a register transfer,
+unless the reset cut a read of an SRAM window, which it then also waits
+behind (Promontory-CE interface, section 9.2). While ``hresetn``
 is low no transfer is taken, ``hreadyout`` is high and ``hresp`` is low.
 
 5.3 Reset of one domain alone

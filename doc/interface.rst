@@ -40,8 +40,14 @@ Clock     Period, func    Period, shift    Uncertainty, setup   Uncertainty, hol
 ========  ==============  ===============  ===================  ==================
 
 Both clocks must run while their reset is asserted, because every flip-flop
-resets synchronously. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and
-every output is loaded with 10 fF.
+resets synchronously. ``hclk`` may stop while no transfer is in progress and
+``hresetn`` is high. Either clock may run slower than its period in the
+table, in any ratio to the other that keeps the ``hclk`` period above twice
+the ``clk`` period. The wait states of section 6.1 and the ``hclk`` cycles
+of section 9.5 are counted at the table's periods.
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output is loaded
+with 10 fF.
 
 3. Top-level ports
 ==================
@@ -114,6 +120,7 @@ Port           Dir   Width  Clock       Budget                                Fu
                                         ``shift``                             synchronizers
 ``scan_in``    in    85     clk, hclk   40% of the chain's clock period       scan chain inputs
 ``scan_out``   out   85     clk, hclk   40% of the chain's clock period       scan chain outputs, 0 in RTL
+                                                                              from the first ``clk`` edge
 =============  ====  =====  ==========  ====================================  ==============================
 
 4. Sample and correlation streams
@@ -244,10 +251,11 @@ at most 16. At the periods of section 2, a transfer whose address phase
 follows two or more idle bus cycles has five. One whose address phase comes
 in the last cycle of the previous transfer, or one cycle after it, can wait
 one or two cycles more, because its request is raised only once the previous
-acknowledge has crossed back low. The first transfer after ``hresetn`` and a
-read of an SRAM window can wait longer (sections 8.1 and 9.2). Write data are
-taken from ``hwdata`` in the data phase. Read data are valid on ``hrdata`` in
-the last cycle of an OKAY response.
+acknowledge has crossed back low. A read of an SRAM window can wait longer
+(section 8.1), and so can the first transfer after ``hresetn`` when the reset
+cut such a read (section 9.2). Write data are taken from ``hwdata`` in the
+data phase. Read data are valid on ``hrdata`` in the last cycle of an OKAY
+response.
 
 ``hburst``, ``hprot`` and ``hmastlock`` are not used. Address bits 31 to 16
 are ignored, so the map repeats every 64 KB within the slave's select.
@@ -256,9 +264,10 @@ are ignored, so the map repeats every 64 KB within the slave's select.
 ------------------
 
 A refused transfer gets the two-cycle ERROR response (``hresp`` high with
-``hreadyout`` low, then both high), which may follow wait states. A refused
-write changes nothing. The cases are listed in the next table
-(specification 6.1).
+``hreadyout`` low, then both high), which may follow wait states, no more
+than a register transfer has unless a compute reset cuts a read of an SRAM
+window (section 8.1). A refused write changes nothing. The cases are listed
+in the next table (specification 6.1).
 
 ======================================  ==========================================
 Case                                    Detail
@@ -315,7 +324,8 @@ Bits     Field        Type  Meaning
 =======  ===========  ====  ======================================================
 [1:0]    state        RO    0 IDLE, 1 ABSORBING, 2 SCANNING, 3 STREAMING
 [8]      DROPPED      W1C   a field start was dropped (section 7.2)
-[9]      MISSING      W1C   a chain of the latched mask did not join
+[9]      MISSING      W1C   a chain of the latched mask did not join or left
+                              the field (section 7.2)
 [10]     RESTARTED    W1C   a joined chain was restarted
 [11]     ABORTED      W1C   a field was aborted
 [23:16]  joined       RO    chains that joined the last field opened
@@ -323,7 +333,10 @@ Bits     Field        Type  Meaning
 =======  ===========  ====  ======================================================
 
 The joined and absorbed chains are cleared when a field opens and by an
-abort, and are otherwise kept after the field ends.
+abort in ABSORBING or SCANNING, and are otherwise kept after the field ends.
+A read of ``STATUS`` returns the state, the flags and the chains of one
+cycle, so an event that changes several of them shows them all in the same
+word.
 
 6.4 Record window
 -----------------
@@ -340,12 +353,16 @@ Offset           Content
 0x010C + 16r     beat 1, bits [63:32]
 ===============  ================================
 
-Records at or above ``RESULT_COUNT`` read 0. The records, ``RESULT_COUNT``
-and ``FIELD_COUNT`` change together when the sorter of a field finishes,
-before its stream starts, and keep their values until the sorter of the next
-field finishes. An aborted field changes none of them. The four words of a
-record are read by separate transfers, which can straddle an update. Reading
-``FIELD_COUNT`` before and after them shows whether one did.
+Records at or above ``RESULT_COUNT`` read 0. The records and
+``RESULT_COUNT`` are cleared when the next field enters SCANNING and by an
+abort in ABSORBING or SCANNING. They are written when a field's sorter
+finishes, one cycle before the engine enters STREAMING, and ``FIELD_COUNT``
+is incremented one cycle after that entry. An abort in the cycle between
+discards the field, so its records can be read in that cycle only and it is
+not counted. The four words of a record are read by separate transfers,
+which can straddle a change. Reading ``RESULT_COUNT`` and ``FIELD_COUNT``
+before and after the four words shows whether they straddled a change,
+apart from that one cycle.
 
 6.5 SRAM window
 ---------------
@@ -393,7 +410,8 @@ field control sees the marks.
 A start is a ``sample_first`` group on one chain. Each start is decided by
 the first row of the next table that matches it (specification 4.3, rules 1
 to 6). Starts on several chains in the same cycle are each decided on their
-own, with the state and windows as they stood at the start of that cycle.
+own, with the state and windows as they stood at the start of that cycle. A
+chain whose last ``response_done`` comes in that cycle has absorbed by then.
 
 ==================================================  ==================================================
 Case                                                Outcome
@@ -406,14 +424,20 @@ IDLE, ``CONTROL.RUN`` = 0                           ignored, no flag
 IDLE, ``CONTROL.RUN`` = 1                           opens a field, which latches ``CHAIN_MASK``,
                                                     ``SECTORS``, ``REPEATS`` and ``THRESHOLD``, and
                                                     the chain joins and the join window starts
-ABSORBING, drop window running                      dropped, ``STATUS.DROPPED`` set, drop window
-                                                    restarts
+ABSORBING, chain absorbed                           dropped, ``STATUS.DROPPED`` set, drop window
+                                                    restarts, and while a restart window runs,
+                                                    every chain restarted in it leaves the field
+                                                    and ``STATUS.MISSING`` is set
+ABSORBING, chain joined and not absorbed, and       chain leaves the field and the start is
+another joined chain absorbed                       dropped, ``STATUS.MISSING`` and
+                                                    ``STATUS.DROPPED`` set, drop window restarts
 ABSORBING, chain joined and not absorbed            chain restarts, so its subfield count returns
                                                     to 0 and its sector 0 is written anew,
-                                                    ``STATUS.RESTARTED`` set
+                                                    ``STATUS.RESTARTED`` set, restart window
+                                                    restarts
 ABSORBING, chain not joined, join window running    chain joins
-ABSORBING, chain absorbed, or not joined after      dropped, ``STATUS.DROPPED`` set, drop window
-the join window                                     restarts
+ABSORBING, chain not joined after the join window   dropped, ``STATUS.DROPPED`` set, drop window
+                                                    restarts
 SCANNING or STREAMING                               dropped, ``STATUS.DROPPED`` set, drop window
                                                     restarts
 ==================================================  ==================================================
@@ -422,22 +446,24 @@ The join window runs over the 16 cycles after the opening start. Starts in
 the cycle of the opening start open the field together with it, so a start
 joins when it comes 0 to 16 cycles after the opening one. When the window
 ends, the chains of the latched mask that have not joined leave the field,
-and ``STATUS.MISSING`` is set if there are any. The marks of every chain
-take the same 12 cycles from the west port (section 7.1), so a start on chain
-b whose group is at the west port in cycle p(b) joins a field opened by chain
-a in cycle p(a) when p(b) - p(a) lies between 0 and 16.
+and ``STATUS.MISSING`` is set if there are any. An abort ends the join
+window without setting MISSING. The marks of every chain take the same 12
+cycles from the west port (section 7.1), so a start on chain b whose group
+is at the west port in cycle p(b) joins a field opened by chain a in cycle
+p(a) when p(b) - p(a) lies between 0 and 16.
 
 A dropped start runs a drop window over the 16 cycles after it, and a later
 drop restarts it. An abort does not end a drop window. A dropped start
 changes no chain's subfield count.
 
-The drop window guards only the starts that come after the first dropped
-one. A start that restarts a joined chain before, or in the same cycle as,
-another chain's dropped start still takes the new field on that chain. A
-start dropped on a joined chain that has not yet absorbed leaves its count
-running, so the chain's remaining subfields are taken from the new field's
-samples. Both cases set ``STATUS.DROPPED``, and the first also
-``STATUS.RESTARTED``.
+A restart runs a restart window over the 16 cycles after it, and a later
+restart on any chain restarts it. A chain that leaves the field is no longer
+joined, so ``STATUS`` shows its joined bit clear and its later marks are
+ignored. The field is ranked on the chains that remain once each of them has
+absorbed it, so a ranking never holds sectors of two fields. Both ways of
+leaving set ``STATUS.MISSING`` with ``STATUS.DROPPED``, which tells them
+apart from the drop of a field that follows a complete one, which sets
+``STATUS.DROPPED`` alone.
 
 7.3 Absorbing a field
 ---------------------
@@ -460,9 +486,10 @@ ranked normally, and that start is dropped and flagged.
 
 When every joined chain has absorbed its field and its last accumulation is
 written, the engine enters SCANNING. It reads sectors 0 to S - 1 of every
-joined chain, enters STREAMING when the sorter finishes, and returns to IDLE
-when the last beat has been accepted. A new field can open only in IDLE
-after any drop window has ended.
+joined chain and enters STREAMING when the sorter finishes. It returns to
+IDLE one cycle after the last beat is transferred, so a start that the field
+control sees in the cycle of that transfer or the next is dropped and
+flagged. A new field can open only in IDLE after any drop window has ended.
 
 7.5 Abort
 ---------
@@ -481,11 +508,11 @@ STREAMING    the stream runs to its last beat, the engine then returns to
              IDLE and sets ``STATUS.ABORTED``
 ===========  =================================================================
 
-A discarded field updates neither the records nor ``RESULT_COUNT`` nor
-``FIELD_COUNT``. The SRAM words of its sectors hold whatever it had written,
-and a word whose accumulation was under way holds its old or its new value.
-The tiles' later marks of the discarded field are ignored, since no chain is
-joined in IDLE.
+A discarded field leaves ``FIELD_COUNT`` unchanged and clears the records
+and ``RESULT_COUNT``. The SRAM words of its sectors hold whatever it had
+written, and a word whose accumulation was under way holds its old or its
+new value. The tiles' later marks of the discarded field are ignored, since
+no chain is joined in IDLE.
 
 7.6 Register writes during a field
 ----------------------------------
@@ -547,8 +574,8 @@ write to ``CONTROL.RUN`` and a start in      the start sees the old or the new R
 IDLE                                         order is free
 write clearing a ``STATUS`` flag and an      the flag stays set
 event setting it in the same cycle
-sorter update and a read of a record,        each word read returns its old or its new
-``RESULT_COUNT`` or ``FIELD_COUNT``          value (section 6.4)
+sorter update or clear and a read of a       each word read returns its old or its new
+record, ``RESULT_COUNT`` or ``FIELD_COUNT``  value (section 6.4)
 result backpressure and a field start        the engine stays in STREAMING, so the
                                              start is dropped and flagged
 abort and a stream under way                 the stream completes (section 7.5)
@@ -566,7 +593,9 @@ tiles (specification 5.2). A low level that spans two rising edges of
 ``clk`` is always taken. A shorter pulse resets the whole compute domain or
 none of it, because the domain resets only from the synchronizer's output.
 From the 8th rising edge of ``clk`` after ``rst_n`` falls, every compute
-output holds its reset value until the domain leaves reset.
+output holds its reset value until the domain leaves reset. Before that edge
+each output behaves as without the reset or already holds its reset value,
+and a beat ended there is lost.
 
 A ``sample_first`` is honoured when it is sampled on the 8th or a later
 rising edge of ``clk`` after ``rst_n`` rises, and ignored before the 3rd.
@@ -580,9 +609,10 @@ first cycles after reset is ranked with the reset values of ``CHAIN_MASK``,
 
 ``hresetn`` is released synchronously to ``hclk`` and is used directly by
 the bus half, which takes a transfer in the first ``hclk`` cycle after
-release. That transfer may have more wait states than usual while each half
-of the register handshake finishes its reset. Both halves receive a
-synchronized copy of the other domain's reset.
+release. That transfer waits no longer than a register transfer (section
+6.1), unless the reset cut a read of an SRAM window, which it then also
+waits behind (section 8.1). Both halves receive a synchronized copy of the
+other domain's reset.
 
 9.3 Reset of one domain alone
 -----------------------------
@@ -635,9 +665,12 @@ AHB-Lite, ``hresetn`` low              no transfer is taken, ``hreadyout``
 -----------------------------------
 
 The bus half sees the compute domain in reset through a synchronized copy of
-its reset. A transfer whose address phase it takes while it sees the compute
-domain in reset is answered ERROR, so a transfer in the first ``hclk`` cycle
-after ``rst_n`` rises is answered ERROR. From the 16th ``hclk`` cycle after
+its reset. Once ``rst_n`` has been high for 16 ``hclk`` cycles, the bus half
+sees a compute reset within six ``clk`` cycles and three ``hclk`` cycles
+after ``rst_n`` falls, and a transfer then in progress ends with ERROR. A
+transfer whose address phase it takes while it sees the compute domain in
+reset is answered ERROR, so a transfer in the first ``hclk`` cycle after
+``rst_n`` rises is answered ERROR. From the 16th ``hclk`` cycle after
 ``rst_n`` rises every transfer is served, and in between a transfer is
 served or answered ERROR. The first transfer served reads the reset values.
 

@@ -351,10 +351,11 @@ control therefore sees every chain's pulses 12 cycles after their group is
 at the west port, and the windows below are counted alike there. A window
 runs over the 16 cycles after the start that opens it. Starts in the same
 cycle as the opening start of a field open the field with it, so a start
-joins when it comes 0 to 16 cycles after the opening one. A start 1 to 16
-cycles after a dropped one is dropped, and a start in the same cycle as a
-dropped one is decided on its own. The engine states are listed in the next
-table.
+joins when it comes 0 to 16 cycles after the opening one. A start in IDLE
+1 to 16 cycles after a dropped one is dropped. Starts in one cycle are each
+decided on their own, with the windows as they stood at the start of that
+cycle, but a ``response_done`` in the same cycle is taken first, since it
+comes from an older group. The engine states are listed in the next table.
 
 ===========  ====================================================
 State        Meaning
@@ -377,14 +378,23 @@ open field) is ignored without a flag.
    joins it to the field.
 3. When the join window ends, chains of the latched mask that have not
    joined leave the field, and ``STATUS.MISSING`` is set if there are any.
-4. A start on a joined chain that has not absorbed its field restarts that
-   chain: its subfield count returns to 0 and its sector 0 is written anew.
-   ``STATUS.RESTARTED`` is set.
-5. A start on a chain that has absorbed its field, or in SCANNING or
+4. A start on a joined chain that has not absorbed its field, while no
+   joined chain has absorbed it, restarts that chain: its subfield count
+   returns to 0 and its sector 0 is written anew. ``STATUS.RESTARTED`` is
+   set and a restart window of 16 cycles (re)starts. Once a joined chain has
+   absorbed the field, such a start belongs to a field that the absorbed
+   chain will drop, so the chain leaves the field as a chain that never
+   joined does, and the start is dropped. ``STATUS.MISSING`` and
+   ``STATUS.DROPPED`` are set and a drop window of 16 cycles (re)starts.
+5. A start on a chain that has absorbed its field, on a chain of the
+   latched mask that has not joined after the join window, in SCANNING or
    STREAMING, or in IDLE while a drop window runs, is dropped:
-   ``STATUS.DROPPED`` is set and a drop window of 16 cycles (re)starts.
-   Starts on other chains within it are dropped too, so one field is never
-   taken by some chains and dropped by others.
+   ``STATUS.DROPPED`` is set and a drop window of 16 cycles (re)starts. When
+   a start is dropped on a chain that has absorbed while a restart window
+   runs, every chain that restarted since that window began leaves the
+   field, and ``STATUS.MISSING`` is set. A ranking therefore never mixes two
+   fields. A chain that cannot complete the field with the others leaves it
+   and is reported as missing.
 6. In IDLE with ``CONTROL.RUN`` = 0, starts are ignored without a flag.
    ``CONTROL.RUN`` resets to 1, so a field that starts right after a compute
    reset is taken with the reset values of the other registers.
@@ -398,8 +408,10 @@ scan has read its sectors. A field whose next ``sample_first`` follows the
 last group at once is therefore never restarted, and the new start is
 dropped and flagged.
 
-When every joined chain has absorbed its field and its last accumulation is
-written, the engine enters SCANNING, then STREAMING, then IDLE.
+When every chain still joined has absorbed its field and its last
+accumulation is written, the engine enters SCANNING, then STREAMING, then
+IDLE. A chain that leaves the field is neither scanned nor ranked, and its
+SRAM words keep whatever the field wrote.
 
 ``CONTROL.ABORT`` returns the engine to IDLE from ABSORBING or SCANNING at
 once, discarding the field, and sets ``STATUS.ABORTED``. In STREAMING the
@@ -444,7 +456,9 @@ The ranking cycle count is measured from the cycle in which group 139 of
 the field's last subfield is at the west port, on the chain whose last
 response is complete last, to the cycle in which the first result beat is
 valid. The engine starts from that response, and every ranked field has
-it. The field's last group is not used, because a ``sample_first`` in
+it. When a chain leaves the field after that group (section 4.3), the
+count starts from the cycle in which the leaving chain's start is at the
+west port. The field's last group is not used, because a ``sample_first`` in
 groups 140 to 159 cuts the last subfield and the field then ends with any
 of groups 139 to 159 (section 4.3). The steps that follow group 139 are
 given in the next table.
@@ -634,10 +648,12 @@ Offset               Content
 + 16a + 4k           offset 16a + 4k: {Q[15:0], I[15:0]}
 ===================  ==============================================
 
-The record window shows the sorter's record array. It holds a field's
-ranked records from the start of its stream until the next field enters
-SCANNING or an abort, which clear it, and ``RESULT_COUNT`` with it. Records
-at or above ``RESULT_COUNT`` read 0.
+The record window shows the sorter's record array. Records at or above
+``RESULT_COUNT`` read 0. The records and ``RESULT_COUNT`` are cleared when
+the next field enters SCANNING and by an abort in ABSORBING or SCANNING.
+They are written when a field's sorter finishes, one cycle before the engine
+enters STREAMING, and ``FIELD_COUNT`` is incremented one cycle after that
+entry.
 
 7. Floorplan
 ============

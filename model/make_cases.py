@@ -96,10 +96,12 @@ class Stream:
             raise ValueError(f"stream is already at row {self.rows}, past {row}")
         self.idle(row - self.rows, garbage)
 
-    def send(self, i, q, firsts=(0,), gap=0.0, rng=None, garbage=None):
-        """Samples as valid groups, sample_first on the groups listed, idle rows at random before groups."""
+    def send(self, i, q, firsts=(0,), gap=0.0, rng=None, garbage=None, spacing=0):
+        """Samples as valid groups, sample_first on the groups listed, idle rows at random or spaced before groups."""
         groups = len(i) // LANES
         for group in range(groups):
+            if group:
+                self.idle(spacing, garbage)
             while gap and group and rng.random() < gap:
                 self._row(False, False, garbage)
             lanes = slice(group * LANES, group * LANES + LANES)
@@ -208,7 +210,7 @@ def write_top_case(folder, first, valid, data_i, data_q, sectors, repeats, mask,
             written = bool(result.sram.written[chain, address])
             sram.append((int(written) << 128) | (result.sram.word(chain, address) if written else 0))
     params = [rows, sectors, repeats, mask, threshold, len(result.rankings), len(beats), 0]
-    expect = [result.flags, result.result_count, result.field_count]
+    expect = [result.flags, result.result_count, result.field_count, result.status_chains]
 
     write_hex(folder / "params.hex", params, 32)
     write_hex(folder / "stimulus.hex", stimulus_rows(first, valid, data_i, data_q), 528)
@@ -452,8 +454,9 @@ def case_restart_at_done():
     subfields = sectors * repeats
     streams = {chain: Stream() for chain in (0, 1, 2)}
 
-    # Chain 0 restarts on the done group of its last subfield, which gives no
-    # response, and chain 2 starts one group later, once it has absorbed
+    # Chain 0 starts again on the done group of its last subfield, which gives
+    # no response, in the cycle in which chains 1 and 2 absorb, so it leaves.
+    # Chain 2 starts one group later, once it has absorbed, and drops the start.
     last_start = (subfields - 1) * model.SUBFIELD_GROUPS
     for chain, cut in ((0, model.DONE_GROUP), (1, model.SUBFIELD_GROUPS), (2, model.DONE_GROUP + 1)):
         i, q = trn_field([random_channel(rng, 2) for _ in range(subfields)], 3.0, rng)
@@ -463,10 +466,16 @@ def case_restart_at_done():
     case = (streams, sectors, repeats, 0x07, 1_000_000)
 
     def check(result, valid, first):
-        events = [(entry[1], entry[2]) for entry in result.control.log if entry[2] in ("restarted", "dropped")]
-        require(events == [(0, "restarted"), (2, "dropped")], "chain 0 restarted, chain 2 dropped")
-        require(len(result.rankings) == 1 and len(result.rankings[0]) == 6, "one ranking of six records")
-        require(result.flags == model.FLAG_RESTARTED | model.FLAG_DROPPED, "RESTARTED and DROPPED")
+        log = result.control.log
+        events = [(entry[1], entry[2]) for entry in log if entry[2] in ("restarted", "left", "dropped")]
+        require(events == [(0, "left"), (0, "dropped"), (2, "dropped")], "chain 0 left, chain 2 dropped")
+        absorbed = {entry[1]: entry[0] for entry in log if entry[2] == "absorbed"}
+        left = next(entry[0] for entry in log if entry[2] == "left")
+        require(absorbed == {1: left, 2: left}, "chain 0 leaves in the cycle in which chains 1 and 2 absorb")
+        require(len(result.rankings) == 1 and {c["chain"] for c in result.rankings[0]} == {1, 2}
+                and len(result.rankings[0]) == 4, "one ranking of chains 1 and 2")
+        require(result.flags == model.FLAG_MISSING | model.FLAG_DROPPED, "MISSING and DROPPED")
+        require(result.status_chains == 0x0606, "chains 1 and 2 joined and absorbed")
     return case, check
 
 
@@ -736,6 +745,91 @@ def case_missing():
 
     def check(result, valid, first):
         require(result.flags == model.FLAG_MISSING and len(result.rankings[0]) == 1, "chain 1 missing")
+    return case, check
+
+
+# Chain 0 takes field A at full rate from row 0 and absorbs it at group 139
+# of subfield 3 (row 619). Chain 1 takes field A at half rate from row 1,
+# each then starts field B at its own row and sends it at full rate.
+def leave_case(seed, chain0_start, chain1_start):
+    rng = np.random.default_rng(seed)
+    sectors = 4
+    streams = {0: Stream(), 1: Stream()}
+    i, q = trn_field([random_channel(rng, 2) for _ in range(sectors)], 3.0, rng)
+    streams[0].send(i[:chain0_start * LANES], q[:chain0_start * LANES])
+    streams[0].send(*trn_field([random_channel(rng, 2) for _ in range(sectors)], 3.0, rng))
+
+    i, q = trn_field([random_channel(rng, 2) for _ in range(sectors)], 3.0, rng)
+    groups = chain1_start // 2
+    streams[1].idle(1)
+    streams[1].send(i[:groups * LANES], q[:groups * LANES], spacing=1)
+    streams[1].idle_until(chain1_start)
+    streams[1].send(*trn_field([random_channel(rng, 2) for _ in range(sectors)], 3.0, rng))
+    return streams, sectors, 1, 0x03, DEFAULT_THRESHOLD
+
+
+def log_times(result, kind, chain):
+    return [entry[0] for entry in result.control.log if entry[2] == kind and entry[1] == chain]
+
+
+def require_chain_0_alone(result, flags):
+    require(result.flags == flags, f"flags {flags:x}")
+    require(len(result.rankings) == 1 and len(result.rankings[0]) == 4
+            and all(c["chain"] == 0 for c in result.rankings[0]), "one ranking of chain 0's four sectors")
+    require(result.status_chains == 0x0101, "chain 0 alone joined and absorbed")
+
+
+@top_case
+def case_leave_in_drop_window():
+    case = leave_case(301, 640, 648)
+
+    def check(result, valid, first):
+        absorbed = log_times(result, "absorbed", 0)
+        dropped = log_times(result, "dropped", 0)
+        left = log_times(result, "left", 1)
+        require(first[640, 0] and first[648, 1] and valid[1:648:2, 1].all() and not valid[0:648:2, 1].any(),
+                "chain 1 at half rate until its start of field B in row 648")
+        require(len(absorbed) == 1 and len(dropped) == 1 and len(left) == 1 and absorbed[0] < dropped[0],
+                "chain 0 absorbs, then drops its start of field B")
+        require(1 <= left[0] - dropped[0] <= model.DROP_WINDOW, "chain 1 leaves inside chain 0's drop window")
+        require(result.control.last_field.count[1] == 2, "chain 1 has stored two subfields when it leaves")
+        written = result.sram.written[1, :4 * model.RESPONSE_WORDS].reshape(4, -1).all(axis=1)
+        require(list(written) == [True, True, False, False], "field B writes no sector of chain 1")
+        require_chain_0_alone(result, model.FLAG_DROPPED | model.FLAG_MISSING)
+    return case, check
+
+
+@top_case
+def case_leave_before_drop():
+    case = leave_case(302, 640, 632)
+
+    def check(result, valid, first):
+        absorbed = log_times(result, "absorbed", 0)
+        dropped = log_times(result, "dropped", 0)
+        left = log_times(result, "left", 1)
+        require(first[632, 1] and first[640, 0], "chain 1 starts field B 8 rows before chain 0")
+        require(len(left) == 1 and absorbed[0] < left[0] < dropped[0],
+                "chain 1 leaves after chain 0 absorbs and before chain 0 drops its start")
+        require(not log_times(result, "restarted", 1), "chain 1 does not restart")
+        require_chain_0_alone(result, model.FLAG_DROPPED | model.FLAG_MISSING)
+    return case, check
+
+
+@top_case
+def case_leave_after_restart():
+    case = leave_case(303, 622, 612)
+
+    def check(result, valid, first):
+        absorbed = log_times(result, "absorbed", 0)
+        restarted = log_times(result, "restarted", 1)
+        dropped = log_times(result, "dropped", 0)
+        left = log_times(result, "left", 1)
+        require(len(restarted) == 1 and restarted[0] < absorbed[0] < dropped[0],
+                "chain 1 restarts before chain 0 absorbs, chain 0 drops its start after")
+        require(1 <= dropped[0] - restarted[0] <= model.RESTART_WINDOW - model.WINDOW_GUARD - 1,
+                "chain 0's start inside the restart window")
+        require(left == dropped, "chain 1 leaves at chain 0's dropped start")
+        require_chain_0_alone(result, model.FLAG_RESTARTED | model.FLAG_DROPPED | model.FLAG_MISSING)
     return case, check
 
 

@@ -35,6 +35,7 @@ START_DELAY = 12
 DONE_DELAY = 12
 JOIN_WINDOW = 16
 DROP_WINDOW = 16
+RESTART_WINDOW = 16
 RANKING_MARGIN = 80
 WINDOW_GUARD = 2
 
@@ -437,17 +438,21 @@ class Field:
         self.absorbed = set()
         self.count = {}
         self.absorbed_time = {}
-        self.done_row = {}
+        self.last_done_row = None
+        self.leave_time = None
         self.missing_checked = False
 
 
 class FieldControl:
     """Field rules of the specification at the level of the tile marks.
 
-    Times are cycles at the field control. The scan and stream take a time
-    that the specification bounds but does not fix, so the engine is known to
-    be busy only before busy_min and known to be idle only after busy_max. A
-    start between the two, or within WINDOW_GUARD cycles of a window edge,
+    Times are cycles at the field control. The marks of one cycle are taken
+    together: the dones first, then each start against the state and windows
+    as they stood at the start of the cycle, counting the absorptions by the
+    dones of that cycle. The scan and stream take a time that the
+    specification bounds but does not fix, so the engine is known to be busy
+    only before busy_min and known to be idle only after busy_max. A start
+    between the two, or within WINDOW_GUARD cycles of the end of a window,
     whose outcome depends on it raises AmbiguousCase.
     """
 
@@ -460,9 +465,12 @@ class FieldControl:
         self.threshold = threshold
         self.sram = Sram()
         self.field = None
+        self.last_field = None
         self.busy_min = None
         self.busy_max = None
         self.drop_end = None
+        self.restart_end = None
+        self.restarted = {}
         self.flags = 0
         self.rankings = []
         self.result_count = 0
@@ -476,6 +484,13 @@ class FieldControl:
         if abs(time - self.drop_end) <= WINDOW_GUARD:
             return None
         return time < self.drop_end
+
+    def _restart_window(self, time):
+        if self.restart_end is None:
+            return False
+        if abs(time - self.restart_end) <= WINDOW_GUARD:
+            return None
+        return time <= self.restart_end
 
     def _drop(self, time, chain, reason):
         self.flags |= FLAG_DROPPED
@@ -502,40 +517,73 @@ class FieldControl:
 
     # Events
     def start(self, time, chain):
+        self.step(time, starts=(chain,))
+
+    def done(self, time, chain, h_i, h_q, done_row):
+        self.step(time, dones=((chain, h_i, h_q, done_row),))
+
+    def step(self, time, dones=(), starts=()):
+        """The marks of one cycle: dones as (chain, h_i, h_q, done_row), starts as chains."""
         self._close_join_window(time)
-        if not self.mask >> chain & 1:
-            self.log.append((time, chain, "ignored", "outside the chain mask"))
-            return
-        window = self._drop_window(time)
+        for chain, h_i, h_q, done_row in dones:
+            self._done(time, chain, h_i, h_q, done_row)
+
+        # State and windows at the start of the cycle
         field = self.field
+        joined = set(field.joined) if field is not None else set()
+        idle = self._engine_idle(time) if field is None else False
+        drop_window = self._drop_window(time)
+        restart_window = self._restart_window(time)
 
-        if field is not None:
-            if window is True:
-                self._drop(time, chain, "drop window")
-                return
-            if chain in field.absorbed:
-                self._drop(time, chain, "chain has absorbed its field")
-                return
-            in_join = time < field.join_end
-            if abs(time - field.join_end) <= WINDOW_GUARD and chain not in field.joined:
-                raise AmbiguousCase(f"start on chain {chain} at {time} is at the edge of the join window")
-            if window is None:
-                raise AmbiguousCase(f"start on chain {chain} at {time} is at the edge of a drop window")
-            if chain in field.joined:
-                field.count[chain] = 0
-                self.flags |= FLAG_RESTARTED
-                self.log.append((time, chain, "restarted", None))
-                return
-            if in_join:
-                field.joined.add(chain)
-                field.count[chain] = 0
-                self.log.append((time, chain, "joined", None))
-                return
-            # A chain of the latched mask that left at the end of the join window
-            self._drop(time, chain, "chain left the field")
-            return
+        leaving = set()
+        restarts = []
+        rejected = False
+        for chain in sorted(starts):
+            if not self.mask >> chain & 1:
+                self.log.append((time, chain, "ignored", "outside the chain mask"))
+            elif field is None:
+                self._start_idle(time, chain, idle, drop_window)
+            else:
+                outcome = self._start_absorbing(time, chain, field, joined)
+                if outcome == "left":
+                    leaving.add(chain)
+                elif outcome == "restarted":
+                    restarts.append(chain)
+                elif outcome == "rejected":
+                    rejected = True
 
-        idle = self._engine_idle(time)
+        # A start dropped on an absorbed chain ends the field on every chain
+        # that restarted within the restart window
+        if rejected:
+            late = [c for c in sorted(self.restarted) if c in field.joined and c not in leaving]
+            if late and restart_window is None:
+                raise AmbiguousCase(f"dropped start at {time} is at the edge of a restart window")
+            if late and restart_window:
+                for chain in late:
+                    if not self.restarted[chain]:
+                        raise AmbiguousCase(f"restart of chain {chain} may have begun a restart window of its own")
+                    leaving.add(chain)
+                    self.log.append((time, chain, "left", "restart window"))
+
+        if restarts:
+            if restart_window is False:
+                self.restarted = {}
+            elif restart_window is None:
+                self.restarted = {chain: False for chain in self.restarted}
+            for chain in restarts:
+                self.restarted[chain] = True
+            self.restart_end = time + RESTART_WINDOW
+
+        for chain in sorted(leaving):
+            field.joined.discard(chain)
+            field.leave_time = time
+            self.flags |= FLAG_MISSING
+
+        field = self.field
+        if field is not None and field.joined and field.joined <= field.absorbed:
+            self._complete(time)
+
+    def _start_idle(self, time, chain, idle, window):
         if idle is False:
             self._drop(time, chain, "scanning or streaming")
             return
@@ -544,29 +592,59 @@ class FieldControl:
             return
         if idle is None or window is None:
             raise AmbiguousCase(f"start on chain {chain} at {time}: the engine may be busy or a drop window may run")
-        slack = None if self.busy_max is None else time - self.busy_max
-        self.busy_min = None
-        self.busy_max = None
-        self.field = Field(time, self.mask)
+
+        # Starts in the cycle of the opening one open the field with it
+        if self.field is None:
+            slack = None if self.busy_max is None else time - self.busy_max
+            self.busy_min = None
+            self.busy_max = None
+            self.restarted = {}
+            self.field = Field(time, self.mask)
+            self.last_field = self.field
+            self.log.append((time, chain, "opened", slack))
+        else:
+            self.log.append((time, chain, "joined", None))
         self.field.joined.add(chain)
         self.field.count[chain] = 0
-        self.log.append((time, chain, "opened", slack))
 
-    def done(self, time, chain, h_i, h_q, done_row):
-        self._close_join_window(time)
+    def _start_absorbing(self, time, chain, field, joined):
+        if chain in field.absorbed:
+            self._drop(time, chain, "chain has absorbed its field")
+            return "rejected"
+        if chain in joined:
+            if field.absorbed:
+                self.log.append((time, chain, "left", "a joined chain has absorbed"))
+                self._drop(time, chain, "chain left the field")
+                return "left"
+            field.count[chain] = 0
+            self.flags |= FLAG_RESTARTED
+            self.log.append((time, chain, "restarted", None))
+            return "restarted"
+        if abs(time - field.join_end) <= WINDOW_GUARD:
+            raise AmbiguousCase(f"start on chain {chain} at {time} is at the edge of the join window")
+        if time < field.join_end:
+            field.joined.add(chain)
+            field.count[chain] = 0
+            self.log.append((time, chain, "joined", None))
+            return "joined"
+
+        # A chain of the latched mask that has left the field or never joined it
+        self._drop(time, chain, "chain is not in the field")
+        return "dropped"
+
+    def _done(self, time, chain, h_i, h_q, done_row):
         field = self.field
         if field is None or chain not in field.joined or chain in field.absorbed:
             return
         subfield = field.count[chain]
         self.sram.accumulate(chain, subfield // self.repeats, subfield % self.repeats, h_i, h_q)
         field.count[chain] = subfield + 1
+        if done_row is not None:
+            field.last_done_row = done_row if field.last_done_row is None else max(field.last_done_row, done_row)
         if field.count[chain] == self.sectors * self.repeats:
             field.absorbed.add(chain)
             field.absorbed_time[chain] = time
-            field.done_row[chain] = done_row
             self.log.append((time, chain, "absorbed", None))
-            if field.absorbed == field.joined:
-                self._complete(time)
 
     def _complete(self, time):
         field = self.field
@@ -583,15 +661,27 @@ class FieldControl:
         beats = 2 * len(ranked)
 
         # The scan reads one tap per cycle and every beat takes a cycle at least.
-        # The first beat is valid within S*W + 80 cycles of the last chain's
-        # done group, and the bench holds result_ready high, allowing two
-        # cycles a beat.
+        # The first beat is valid within S*W + 80 cycles of the last done group,
+        # and the bench holds result_ready high, allowing two cycles a beat. A
+        # leave that completes the field counts as a done group DONE_DELAY
+        # cycles before it.
         scan = self.sectors * TAPS
-        done_row = max(field.done_row.values())
+        end_row = time - DONE_DELAY if field.last_done_row is None else field.last_done_row
+        if field.leave_time is not None:
+            end_row = max(end_row, field.leave_time - DONE_DELAY)
         self.busy_min = time + scan + beats - WINDOW_GUARD
-        self.busy_max = done_row + scan + RANKING_MARGIN + 2 * beats + WINDOW_GUARD
+        self.busy_max = end_row + scan + RANKING_MARGIN + 2 * beats + WINDOW_GUARD
         self.log.append((time, None, "ranked", (self.busy_min, self.busy_max)))
         self.field = None
+
+    def status_chains(self):
+        """STATUS bits 31 to 16: absorbed and joined chains of the last field opened."""
+        field = self.last_field
+        if field is None:
+            return 0
+        joined = sum(1 << c for c in field.joined)
+        absorbed = sum(1 << c for c in field.absorbed)
+        return absorbed << CHAINS | joined
 
     def finish(self):
         if self.field is not None:
@@ -612,21 +702,19 @@ def run_top(first, valid, data_i, data_q, sectors, repeats, mask, threshold):
     rows = first.shape[0]
     tiles = [run_tile(first[:, c], valid[:, c], data_i[:, c], data_q[:, c]) for c in range(CHAINS)]
 
-    # Tile marks at the field control, in group order per chain
-    events = []
+    # Tile marks at the field control, gathered by cycle
+    cycles = {}
     for chain, tile in enumerate(tiles):
         for row in tile.starts:
-            events.append((row + START_DELAY, 1, chain, None))
+            cycles.setdefault(row + START_DELAY, ([], []))[1].append(chain)
         for item in tile.responses:
-            events.append((item["done_row"] + DONE_DELAY, 0, chain, item))
-    events.sort(key=lambda e: (e[0], e[1], e[2]))
+            done = (chain, item["h_i"], item["h_q"], item["done_row"])
+            cycles.setdefault(item["done_row"] + DONE_DELAY, ([], []))[0].append(done)
 
     control = FieldControl(sectors, repeats, mask, threshold)
-    for time, kind, chain, item in events:
-        if kind == 1:
-            control.start(time, chain)
-        else:
-            control.done(time, chain, item["h_i"], item["h_q"], item["done_row"])
+    for time in sorted(cycles):
+        dones, starts = cycles[time]
+        control.step(time, dones, starts)
     control.finish()
 
     result = TopResult()
@@ -638,4 +726,5 @@ def run_top(first, valid, data_i, data_q, sectors, repeats, mask, threshold):
     result.flags = control.flags
     result.result_count = control.result_count
     result.field_count = control.field_count
+    result.status_chains = control.status_chains()
     return result

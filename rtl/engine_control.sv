@@ -71,12 +71,16 @@ module engine_control
   logic [REPEAT_BITS-1:0] field_repeats;
   logic [WINDOW_BITS-1:0] join_count;
   logic [WINDOW_BITS-1:0] drop_count;
+  logic [WINDOW_BITS-1:0] restart_count;
   logic                   abort_pending;
 
   logic                   idle;
   logic                   absorbing;
   logic                   join_window;
   logic                   drop_window;
+  logic                   restart_window;
+  logic                   field_absorbed;
+  logic                   field_rejected;
   logic                   abort_now;
   logic                   field_opening;
   logic                   begin_scan;
@@ -88,12 +92,18 @@ module engine_control
   logic [CHAINS-1:0]      opens;
   logic [CHAINS-1:0]      joins;
   logic [CHAINS-1:0]      restarts;
+  logic [CHAINS-1:0]      leaves;
   logic [CHAINS-1:0]      drops;
+  logic [CHAINS-1:0]      rejects;
+  logic [CHAINS-1:0]      absorbed_now;
 
   assign idle          = (state == IDLE);
   assign absorbing     = (state == ABSORBING);
   assign join_window   = (join_count != '0);
   assign drop_window   = (drop_count != '0);
+  assign restart_window = (restart_count != '0);
+  assign field_absorbed = (absorbed_now != '0);
+  assign field_rejected = (rejects != '0);
   assign abort_now     = abort && (absorbing || (state == SCANNING));
   assign field_opening = |opens;
   assign member        = idle ? chain_mask : field_mask;
@@ -119,6 +129,9 @@ module engine_control
       .run            (run),
       .join_window    (join_window),
       .drop_window    (drop_window),
+      .restart_window (restart_window),
+      .field_absorbed (field_absorbed),
+      .field_rejected (field_rejected),
       .field_opening  (field_opening),
       .abort_now      (abort_now),
       .sectors        (field_sectors),
@@ -126,7 +139,10 @@ module engine_control
       .opens          (opens[c]),
       .joins          (joins[c]),
       .restarts       (restarts[c]),
+      .leaves         (leaves[c]),
       .drops          (drops[c]),
+      .rejects        (rejects[c]),
+      .absorbed_now   (absorbed_now[c]),
       .joined         (joined[c]),
       .absorbed       (absorbed[c]),
       .store          (store[c]),
@@ -196,7 +212,7 @@ module engine_control
     end
   end
 
-  // Join and drop windows
+  // Join, drop and restart windows
   always_ff @(posedge clk) begin
     if (rst || abort_now) begin
       join_count <= '0;
@@ -217,6 +233,16 @@ module engine_control
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_count <= '0;
+    end else if (restarts != '0) begin
+      restart_count <= WINDOW_BITS'(WINDOW_CYCLES);
+    end else if (restart_window) begin
+      restart_count <= restart_count - 1'b1;
+    end
+  end
+
   // Status pulses
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -227,7 +253,8 @@ module engine_control
       field_ranked  <= 1'b0;
     end else begin
       set_dropped   <= (drops != '0);
-      set_missing   <= (join_count == WINDOW_BITS'(1)) && !abort_now && ((field_mask & ~(joined | joins)) != '0);
+      set_missing   <= !abort_now && ((leaves != '0)
+                       || ((join_count == WINDOW_BITS'(1)) && ((field_mask & ~(joined | joins)) != '0)));
       set_restarted <= (restarts != '0);
       set_aborted   <= abort_now || ((state == STREAMING) && streamed && (abort_pending || abort));
       field_ranked  <= ranked;

@@ -18,6 +18,9 @@ module field_control #(
   input  logic                   run,
   input  logic                   join_window,
   input  logic                   drop_window,
+  input  logic                   restart_window,
+  input  logic                   field_absorbed,
+  input  logic                   field_rejected,
   input  logic                   field_opening,
   input  logic                   abort_now,
   input  logic [SECTOR_BITS-1:0] sectors,
@@ -26,7 +29,10 @@ module field_control #(
   output logic                   opens,
   output logic                   joins,
   output logic                   restarts,
+  output logic                   leaves,
   output logic                   drops,
+  output logic                   rejects,
+  output logic                   absorbed_now,
   output logic                   joined,
   output logic                   absorbed,
 
@@ -40,7 +46,7 @@ module field_control #(
   logic                   last_repetition;
   logic                   last_subfield;
   logic                   counts;
-  logic                   absorbed_now;
+  logic                   restarted;
 
   // Subfield accounting
   assign counts          = response_done && absorbing && joined && !absorbed;
@@ -51,12 +57,16 @@ module field_control #(
   // done is taken first
   assign absorbed_now = absorbed || (counts && last_subfield);
 
-  // Start rules
+  // Start rules. Once any joined chain has absorbed, a start on a chain still
+  // absorbing belongs to a field that the absorbed chain drops, so the chain
+  // leaves rather than restart.
   always_comb begin
     opens    = 1'b0;
     joins    = 1'b0;
     restarts = 1'b0;
+    leaves   = 1'b0;
     drops    = 1'b0;
+    rejects  = 1'b0;
     if (response_start && member) begin
       if (idle) begin
         if (drop_window) begin
@@ -64,10 +74,16 @@ module field_control #(
         end else if (run) begin
           opens = 1'b1;
         end
-      end else if (absorbing && !drop_window) begin
-        if (joined && !absorbed_now) begin
+      end else if (absorbing) begin
+        if (absorbed_now) begin
+          drops   = 1'b1;
+          rejects = 1'b1;
+        end else if (joined && field_absorbed) begin
+          leaves = 1'b1;
+          drops  = 1'b1;
+        end else if (joined) begin
           restarts = 1'b1;
-        end else if (!joined && join_window) begin
+        end else if (join_window) begin
           joins = 1'b1;
         end else begin
           drops = 1'b1;
@@ -75,6 +91,20 @@ module field_control #(
       end else begin
         drops = 1'b1;
       end
+    end
+
+    // A restart that an absorbed chain's dropped start follows took that
+    // chain's next field
+    if (restarted && restart_window && field_rejected) begin
+      leaves = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restarted <= 1'b0;
+    end else begin
+      restarted <= restarts || (restarted && restart_window);
     end
   end
 
@@ -89,6 +119,9 @@ module field_control #(
     end else begin
       if (joins) begin
         joined <= 1'b1;
+      end
+      if (leaves) begin
+        joined <= 1'b0;
       end
       if (counts && last_subfield) begin
         absorbed <= 1'b1;

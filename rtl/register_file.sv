@@ -166,10 +166,13 @@ module register_file
 
   // Sticky flags: dropped, missing, restarted, aborted. A new event wins over a
   // clear in the same cycle, so that no event is lost.
-  logic [3:0]  sticky;
-  logic [3:0]  sticky_set;
-  logic [3:0]  sticky_clear;
-  logic [15:0] field_count;
+  logic [3:0]        sticky;
+  logic [3:0]        sticky_set;
+  logic [3:0]        sticky_clear;
+  logic [15:0]       field_count;
+  logic [1:0]        status_state;
+  logic [CHAINS-1:0] status_joined;
+  logic [CHAINS-1:0] status_absorbed;
 
   assign sticky_set   = {set_aborted, set_restarted, set_missing, set_dropped};
   assign sticky_clear = (write_enable && (index == STATUS)) ? access_write_data[11:8] : 4'b0;
@@ -186,6 +189,20 @@ module register_file
     end
   end
 
+  // The flags reach sticky a cycle after the state and chains that the same
+  // event changes, so STATUS takes those a cycle late too
+  always_ff @(posedge clk) begin
+    if (compute_rst) begin
+      status_state    <= '0;
+      status_joined   <= '0;
+      status_absorbed <= '0;
+    end else begin
+      status_state    <= engine_state;
+      status_joined   <= joined;
+      status_absorbed <= absorbed;
+    end
+  end
+
   // ===========================================================================
   // Read data
   // ===========================================================================
@@ -198,7 +215,7 @@ module register_file
     case (index)
       ID:           register_data = IDENTIFICATION;
       CONTROL:      register_data[0] = run;
-      STATUS:       register_data = {absorbed, joined, 4'b0, sticky, 6'b0, engine_state};
+      STATUS:       register_data = {status_absorbed, status_joined, 4'b0, sticky, 6'b0, status_state};
       CHAIN_MASK:   register_data[CHAINS-1:0] = chain_mask;
       SECTORS:      register_data[SECTOR_BITS-1:0] = sectors;
       REPEATS:      register_data[REPEAT_BITS-1:0] = repeats;

@@ -50,7 +50,7 @@ module promontory_tb;
   real   hperiod_ns = 2.5;
   string test_name  = "workload";
   string case_name  = "";
-  string case_list  = "r1_gains,r1_noise,r2_stop,r2_next,early_next,early_next_all,restart_at_done,r5_late_restart,r6_s1_r32,r8_zero,r9_few,saturate,near_saturation,ties_s21,case4_skew,missing,valid_gaps";
+  string case_list  = "r1_gains,r1_noise,r2_stop,r2_next,early_next,early_next_all,restart_at_done,r5_late_restart,r6_s1_r32,r8_zero,r9_few,saturate,near_saturation,ties_s21,case4_skew,missing,valid_gaps,leave_in_drop_window,leave_before_drop,leave_after_restart";
   string domain     = "compute";
   int    seed       = 1;
   int    max_cycles = 400000;
@@ -182,7 +182,7 @@ module promontory_tb;
   logic [647:0] case_corr     [MAX_ROWS];
   logic [63:0]  case_records  [256];
   logic [128:0] case_sram     [2048];
-  logic [31:0]  case_expect   [3];
+  logic [31:0]  case_expect   [4];
   int           case_rows     = 0;
   bit           case_loaded   = 1'b0;
 
@@ -222,7 +222,7 @@ module promontory_tb;
       fail({"records.hex of case ", name, " is missing or not params[6] rows long"});
       return 1'b0;
     end
-    if (count_lines({folder, "sram.hex"}) != 2048 || count_lines({folder, "expect.hex"}) != 3) begin
+    if (count_lines({folder, "sram.hex"}) != 2048 || count_lines({folder, "expect.hex"}) != 4) begin
       fail({"sram.hex or expect.hex of case ", name, " is missing or short"});
       return 1'b0;
     end
@@ -859,7 +859,8 @@ module promontory_tb;
       end
     records_against(beats, records - last_ranking, last_ranking / 2);
     bus_sync();
-    bus_expect(STATUS, case_expect[0] << 8, FLAGS, {name, " STATUS flags"});
+    bus_expect(STATUS, {case_expect[3][15:0], 4'h0, case_expect[0][3:0], 8'h0}, '1,
+               {name, " STATUS chains, flags and state"});
     bus_expect(RESULT_COUNT, case_expect[1], '1, {name, " RESULT_COUNT"});
     bus_expect(FIELD_COUNT, case_expect[2], '1, {name, " FIELD_COUNT"});
     bus_sync();
@@ -1188,8 +1189,9 @@ module promontory_tb;
     bus_expect(STATUS, 32'h0F0F_0000 | MISSING | DROPPED, '1, "after starts at the end of the join window");
     clear_flags();
 
-    // A start dropped on a joined chain that has not absorbed leaves its
-    // count running, so its next subfield comes from the new samples
+    // Chain 1 restarts early. Chain 0 absorbs, and its start of the next field
+    // is dropped. Chain 1's start inside that drop window finds chain 0
+    // absorbed, so chain 1 leaves and the field is ranked on chain 0 alone.
     configure(8'h03, 2, 1, 32'd1_000_000);
     make_fields(8'h03, 2, 1);
     restarted    = field_samples(2, 1, random_beam(SIGNAL_CHANNEL, 2.0));
@@ -1200,23 +1202,17 @@ module promontory_tb;
     void'(place_groups(1, 100, restarted[0:229], 0, 1'b0));
     void'(place_groups(0, 330, field_samples(1, 1, random_beam(SIGNAL_CHANNEL, 2.0)), 0, 1'b0));
     void'(place_groups(1, 335, interrupting[0:GROUPS + DONE_GROUP + 10], 0, 1'b0));
-    field_groups[1] = restarted[0:GROUPS - 1];
-    for (int g = 0; g < GROUPS; g++)
-      field_groups[1].push_back(interrupting[g]);
-    expect_fields(8'h03, 2, 1, 32'd1_000_000);
+    expect_fields(8'h01, 2, 1, 32'd1_000_000);
     bus_sync();
     play_rows();
-
-    // The field-end monitor takes the dropped start for a restart, so chain
-    // 1's end, group 139 of the first subfield after it, is given here. The
-    // second subfield still gives a response, which the locked chain ignores.
-    field_ends.push_back(row_cycle[335 + DONE_GROUP]);
-    expect_beats(expected_beats, ranking_timeout(2), "field with a start dropped on an absorbing chain", 2);
-    expect_flags(RESTARTED | DROPPED, "after a start dropped on an absorbing chain");
+    expect_beats(expected_beats, ranking_timeout(2), "field left by chain 1 inside chain 0's drop window", 2);
+    wait_cycles(300);
+    check_no_beats("chain 1's field after it left");
+    bus_expect(STATUS, 32'h0101_0000 | RESTARTED | MISSING | DROPPED, '1,
+               "after chain 1 left inside chain 0's drop window");
     clear_flags();
 
-    // A restart in the cycle of another chain's dropped start, as the field
-    // control sees them, still takes the new field on its chain
+    // As above, with chain 1's start one cycle before chain 0's
     configure(8'h03, 2, 1, 32'd1_000_000);
     make_fields(8'h03, 2, 1);
     restarted    = field_samples(2, 1, random_beam(SIGNAL_CHANNEL, 2.0));
@@ -1227,13 +1223,63 @@ module promontory_tb;
     void'(place_groups(1, 100, restarted[0:229], 0, 1'b0));
     void'(place_groups(0, 331, field_samples(1, 1, random_beam(SIGNAL_CHANNEL, 2.0)), 0, 1'b0));
     void'(place_groups(1, 330, interrupting, 0, 1'b0));
+    expect_fields(8'h01, 2, 1, 32'd1_000_000);
+    bus_sync();
+    play_rows();
+    expect_beats(expected_beats, ranking_timeout(2), "field left by chain 1 a cycle before chain 0's dropped start", 2);
+    wait_cycles(300);
+    check_no_beats("chain 1's field after it left a cycle before chain 0's dropped start");
+    bus_expect(STATUS, 32'h0101_0000 | RESTARTED | MISSING | DROPPED, '1,
+               "after chain 1 left a cycle before chain 0's dropped start");
+    clear_flags();
+
+    // A drop window decides nothing while absorbing. Chain 2 missed the join
+    // window, so its start is dropped, chain 1 restarts in the same cycle and
+    // chain 0 eight cycles later, each after one subfield.
+    configure(8'h07, 2, 1, 32'd1_000_000);
+    make_fields(8'h03, 2, 1);
+    restarted    = field_samples(2, 1, random_beam(SIGNAL_CHANNEL, 2.0));
+    interrupting = field_samples(2, 1, random_beam(SIGNAL_CHANNEL, 2.0));
+    clear_rows();
+    void'(place_groups(0, 0, field_groups[0][0:199], 0, 1'b0));
+    void'(place_groups(1, 0, field_groups[1][0:191], 0, 1'b0));
+    void'(place_groups(2, 192, field_samples(1, 1, random_beam(SIGNAL_CHANNEL, 2.0)), 0, 1'b0));
+    void'(place_groups(1, 192, interrupting, 0, 1'b0));
+    void'(place_groups(0, 200, restarted, 0, 1'b0));
+    field_groups[0] = restarted;
     field_groups[1] = interrupting;
     expect_fields(8'h03, 2, 1, 32'd1_000_000);
     bus_sync();
     play_rows();
-    expect_beats(expected_beats, ranking_timeout(2), "field with a restart in the cycle of a dropped start", 2);
-    expect_flags(RESTARTED | DROPPED, "after a restart in the cycle of a dropped start");
+    expect_beats(expected_beats, ranking_timeout(2), "field restarted inside a drop window", 2);
+    bus_expect(STATUS, 32'h0303_0000 | RESTARTED | MISSING | DROPPED, '1, "after restarts inside a drop window");
     clear_flags();
+
+    // Chain 1 restarts 9 cycles before chain 0 absorbs. Chain 0's dropped
+    // start 16 cycles after that restart ends the field on chain 1, and one
+    // 17 cycles after it comes once the restart window has ended.
+    for (int gap = 16; gap <= 17; gap++) begin
+      configure(8'h03, 2, 1, 32'd1_000_000);
+      make_fields(8'h03, 2, 1);
+      restarted = field_samples(2, 1, random_beam(SIGNAL_CHANNEL, 2.0));
+      clear_rows();
+      void'(place_groups(0, 0, field_groups[0][0:GROUPS + DONE_GROUP - 10 + gap], 0, 1'b0));
+      void'(place_groups(0, GROUPS + DONE_GROUP - 9 + gap, field_samples(1, 1, random_beam(SIGNAL_CHANNEL, 2.0)), 0,
+                         1'b0));
+      void'(place_groups(1, 0, field_groups[1][0:GROUPS + DONE_GROUP - 10], 0, 1'b0));
+      void'(place_groups(1, GROUPS + DONE_GROUP - 9, restarted, 0, 1'b0));
+      field_groups[1] = restarted;
+      expect_fields((gap == 16) ? 8'h01 : 8'h03, 2, 1, 32'd1_000_000);
+      bus_sync();
+      play_rows();
+      expect_beats(expected_beats, ranking_timeout(2) + 2 * GROUPS,
+                   $sformatf("field with a dropped start %0d cycles after a restart", gap), 2);
+      wait_cycles(300);
+      check_no_beats($sformatf("field with a dropped start %0d cycles after a restart", gap));
+      bus_expect(STATUS, ((gap == 16) ? 32'h0101_0000 | MISSING : 32'h0303_0000) | RESTARTED | DROPPED, '1,
+                 $sformatf("after a dropped start %0d cycles after a restart", gap));
+      clear_flags();
+    end
 
     // A threshold equal to the power of a tap ahead of the strongest
     make_fields(8'hFF, 1, 1);
@@ -1276,6 +1322,152 @@ module promontory_tb;
     bus_expect(STATUS, 32'h5A5A_0000, '1, "after the stream");
     bus_expect(RESULT_COUNT, 32'd8, '1, "after a field with mask 5A");
     bus_sync();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // STATUS words around one event that changes the state or chains and flags
+  // ---------------------------------------------------------------------------
+  localparam int STATUS_READS  = 8;
+  localparam int STATUS_STEPS  = 40;
+  localparam int ABORT_EVENT   = 0;
+  localparam int DROP_EVENT    = 1;
+  localparam int LEAVE_EVENT   = 2;
+
+  realtime hclk_rise   = 0;
+  realtime trial_phase = -1;
+
+  always @(posedge hclk)
+    hclk_rise = $realtime;
+
+  // Waits for a clk falling edge at which hclk stands where it stood at the
+  // first call. The periods of 0.888 and 2.5 ns meet again every 625 cycles.
+  task automatic align_clocks();
+    realtime phase;
+
+    for (int waited = 0; waited < 4096; waited++) begin
+      @(negedge clk);
+      phase = $realtime - hclk_rise;
+      if (trial_phase < 0)
+        trial_phase = phase;
+      if (phase > trial_phase - 0.0005 && phase < trial_phase + 0.0005)
+        return;
+    end
+    fail("clk and hclk never return to the phase of the first STATUS trial");
+  endtask
+
+  function automatic int status_side(logic [31:0] word, logic [31:0] earlier [$], logic [31:0] later [$]);
+    foreach (earlier[k])
+      if (word == earlier[k])
+        return 0;
+    foreach (later[k])
+      if (word == later[k])
+        return 1;
+    return -1;
+  endfunction
+
+  // Each trial starts at the same phase of both clocks, so its STATUS reads
+  // sample the same clk cycles, and moves the event one cycle later than the
+  // last. The trials stop once a read that saw the event no longer does: in
+  // that trial the read falls on the cycle before the first word after the
+  // event, where a design that moves the state or chains a cycle ahead of the
+  // flags shows neither word.
+  task automatic status_steps(int event_kind, logic [31:0] earlier [$], logic [31:0] later [$], string what);
+    logic [31:0] address [$];
+    logic [31:0] expected [$];
+    logic [31:0] words [$];
+    bit          was_later [STATUS_READS];
+    bit          crossed;
+    bit          sides [2];
+    int          side;
+    int          errors_before;
+
+    for (int k = 0; k < STATUS_READS; k++) begin
+      address.push_back(STATUS);
+      expected.push_back('0);
+      was_later[k] = 1'b0;
+    end
+    crossed = 1'b0;
+    for (int step = 0; step < STATUS_STEPS && !crossed; step++) begin
+      errors_before = errors;
+      bus_sync();
+      align_clocks();
+      @(posedge clk);
+      if (event_kind == ABORT_EVENT) begin
+        sink.ready_percent = 0;
+        start_rows(0, play_count);
+        repeat (300) @(posedge clk);
+        bus_write(CONTROL, 32'h3);
+        repeat (40) @(posedge clk);
+        bus_sequence(address, expected, '0, 0, what);
+        repeat (40 + step) @(posedge clk);
+        sink.ready_percent = 100;
+      end else begin
+        repeat (step) @(posedge clk);
+        start_rows(0, play_count);
+        repeat (110 - step) @(posedge clk);
+        bus_sequence(address, expected, '0, 0, what);
+      end
+      expect_beats(expected_beats, 1000, $sformatf("%s, step %0d", what, step), 1);
+      bus_sync();
+
+      words = master.sequence_read;
+      sides = '{1'b0, 1'b0};
+      foreach (words[k]) begin
+        side = status_side(words[k], earlier, later);
+        if (side < 0)
+          fail($sformatf("%s, step %0d: STATUS read %0d gave %h, a word of neither side of the event", what, step,
+                         k, words[k]));
+        else
+          sides[side] = 1'b1;
+        if (step > 0 && was_later[k] && side != 1)
+          crossed = 1'b1;
+        was_later[k] = side == 1;
+      end
+      if (!sides[0] || !sides[1])
+        fail($sformatf("%s, step %0d: the STATUS reads do not reach both sides of the event", what, step));
+      note($sformatf("%s, step %0d: STATUS %p", what, step, words));
+
+      wait (play_next >= play_end);
+      wait_cycles(40);
+      clear_flags();
+      bus_sync();
+      if (errors > errors_before)
+        break;
+    end
+    if (!crossed)
+      fail($sformatf("%s: no STATUS read crossed the event", what));
+  endtask
+
+  task automatic test_status_words();
+    logic [31:0] earlier [$];
+    logic [31:0] later [$];
+    logic [63:0] partial [$];
+
+    // Abort in STREAMING: the state returns to IDLE with ABORTED
+    configure(8'h07, 1, 1, 32'd1_000_000);
+    prepare_fields(8'h07, 8'h07, 1, 1, 32'd1_000_000);
+    earlier = '{32'h0707_0003};
+    later   = '{32'h0707_0800};
+    status_steps(ABORT_EVENT, earlier, later, "STATUS around the last beat of an aborted stream");
+    sink.ready_percent = 100;
+
+    // Chain 0 absorbs in the cycle of a start on chain 1, which missed the join window
+    configure(8'h03, 1, 1, 32'd1_000_000);
+    prepare_fields(8'h01, 8'h03, 1, 1, 32'd1_000_000);
+    void'(place_groups(1, DONE_GROUP, field_samples(1, 1, random_beam(SIGNAL_CHANNEL, 2.0)), 0, 1'b0));
+    earlier = '{32'h0001_0201};
+    later   = '{32'h0101_0301, 32'h0101_0302, 32'h0101_0303, 32'h0101_0300};
+    status_steps(DROP_EVENT, earlier, later, "STATUS around an absorption with a dropped start");
+
+    // Chain 0 absorbs in the cycle of a start on joined chain 1, which leaves
+    configure(8'h03, 1, 1, 32'd1_000_000);
+    prepare_fields(8'h01, 8'h03, 1, 1, 32'd1_000_000);
+    partial = field_samples(1, 1, random_beam(SIGNAL_CHANNEL, 2.0));
+    void'(place_groups(1, 0, partial[0:DONE_GROUP - 1], 0, 1'b0));
+    void'(place_groups(1, DONE_GROUP, field_samples(1, 1, random_beam(SIGNAL_CHANNEL, 2.0)), 0, 1'b0));
+    earlier = '{32'h0003_0001};
+    later   = '{32'h0101_0301, 32'h0101_0302, 32'h0101_0303, 32'h0101_0300};
+    status_steps(LEAVE_EVENT, earlier, later, "STATUS around a leave in the cycle of an absorption");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2081,6 +2273,7 @@ module promontory_tb;
       "gaps":         test_gaps();
       "fields": begin
         test_fields();
+        test_status_words();
         test_skew();
         test_snr_range();
       end

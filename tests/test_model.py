@@ -159,6 +159,71 @@ def test_restart_and_lock():
     assert control.field.count[0] == 0
 
 
+def test_leave_after_a_chain_has_absorbed():
+    control = model.FieldControl(1, 2, 0x03, 0)
+    zeros = np.zeros(model.TAPS, dtype=np.int64)
+    control.start(0, 0)
+    control.start(0, 1)
+    control.done(150, 0, zeros, zeros, 138)
+    control.done(300, 1, zeros, zeros, 288)
+    control.done(310, 0, zeros, zeros, 298)
+    assert control.field.absorbed == {0}
+    control.start(318, 1)
+    assert control.field is None
+    assert [(c["chain"], c["sector"]) for c in control.rankings[0]] == [(0, 0)]
+    assert control.flags == model.FLAG_MISSING | model.FLAG_DROPPED
+    assert control.status_chains() == 0x0101
+
+
+def test_starts_of_one_cycle_are_decided_on_their_own():
+    zeros = np.zeros(model.TAPS, dtype=np.int64)
+
+    # A drop and a leave
+    control = model.FieldControl(1, 1, 0x07, 0)
+    control.step(0, starts=(0, 1, 2))
+    control.step(150, dones=((0, zeros, zeros, 138),))
+    control.step(200, starts=(0, 1))
+    assert (200, 0, "dropped", "chain has absorbed its field") in control.log
+    assert (200, 1, "left", "a joined chain has absorbed") in control.log
+    assert control.field.joined == {0, 2}
+
+    # A drop does not reach a restart in its own cycle
+    control = model.FieldControl(1, 1, 0x07, 0)
+    control.step(0, starts=(1, 2))
+    control.step(50, starts=(0, 1))
+    assert (50, 0, "dropped", "chain is not in the field") in control.log
+    assert (50, 1, "restarted", None) in control.log
+    assert control.flags == model.FLAG_MISSING | model.FLAG_DROPPED | model.FLAG_RESTARTED
+
+    # A leave by a dropped start on an absorbed chain, and by the restart window
+    control = model.FieldControl(1, 1, 0x07, 0)
+    control.step(0, starts=(0, 1, 2))
+    control.step(100, starts=(2,))
+    control.step(105, dones=((0, zeros, zeros, 93),))
+    control.step(110, starts=(0, 1))
+    assert control.field is None and control.status_chains() == 0x0101
+    assert [entry[1] for entry in control.log if entry[2] == "left"] == [1, 2]
+
+
+def test_restart_window():
+    zeros = np.zeros(model.TAPS, dtype=np.int64)
+    for time, leaves in ((149, True), (152, True), (170, False)):
+        control = model.FieldControl(1, 1, 0x03, 0)
+        control.step(0, starts=(0, 1))
+        control.step(140, starts=(1,))
+        control.step(148, dones=((0, zeros, zeros, 136),))
+        control.step(time, starts=(0,))
+        assert (1 not in control.last_field.joined) == leaves
+        assert bool(control.flags & model.FLAG_MISSING) == leaves
+    for time in (154, 156, 158):
+        control = model.FieldControl(1, 1, 0x03, 0)
+        control.step(0, starts=(0, 1))
+        control.step(140, starts=(1,))
+        control.step(148, dones=((0, zeros, zeros, 136),))
+        with pytest.raises(model.AmbiguousCase):
+            control.step(time, starts=(0,))
+
+
 # Committed cases
 
 def test_cases_match_the_generator(tmp_path):
@@ -179,7 +244,7 @@ def test_top_case_files_agree(folder):
     params = [int(value, 16) for value in read_hex(CASES / folder / "params.hex")]
     widths = {"stimulus.hex": 132, "corr.hex": 162, "records.hex": 16, "sram.hex": 33, "expect.hex": 8}
     counts = {"stimulus.hex": params[0], "corr.hex": params[0], "records.hex": params[6],
-              "sram.hex": model.CHAINS * model.SRAM_WORDS, "expect.hex": 3}
+              "sram.hex": model.CHAINS * model.SRAM_WORDS, "expect.hex": 4}
     for name, width in widths.items():
         lines = read_hex(CASES / folder / name)
         assert len(lines) == counts[name]
@@ -311,17 +376,33 @@ def test_ties_on_sectors_above_15():
     check_sram_sums("ties_s21", 5, 20, 1, range(model.TAPS - 4, model.TAPS))
 
 
-def test_restart_on_the_done_group():
+def test_start_on_the_done_group_leaves():
     restart = model.SUBFIELD_GROUPS + model.DONE_GROUP
     for chain, start in ((0, restart), (2, restart + 1)):
         samples, valid, first = decode_chain("restart_at_done", chain)
         assert list(np.flatnonzero(first & valid)) == [0, start]
-    flags = int(read_hex(CASES / "restart_at_done" / "expect.hex")[0], 16)
-    assert flags == model.FLAG_RESTARTED | model.FLAG_DROPPED
+    expect = [int(value, 16) for value in read_hex(CASES / "restart_at_done" / "expect.hex")]
+    assert expect == [model.FLAG_MISSING | model.FLAG_DROPPED, 4, 1, 0x0606]
     assert sorted((chain, sector) for chain, sector, *_ in record_fields("restart_at_done")) == \
-        [(chain, sector) for chain in range(3) for sector in range(2)]
-    check_sram_sums("restart_at_done", 0, 1, 1, range(model.TAPS), field_number=1)
+        [(chain, sector) for chain in (1, 2) for sector in range(2)]
+    check_sram_sums("restart_at_done", 0, 0, 1, range(model.TAPS))
     check_sram_sums("restart_at_done", 2, 1, 1, range(model.TAPS))
+    written = [int(line, 16) >> 128 for line in read_hex(CASES / "restart_at_done" / "sram.hex")]
+    assert written[:2 * model.RESPONSE_WORDS] == [1] * model.RESPONSE_WORDS + [0] * model.RESPONSE_WORDS
+
+
+def test_leave_in_the_drop_window_of_an_absorbed_chain():
+    samples, valid, first = decode_chain("leave_in_drop_window", 1)
+    assert list(np.flatnonzero(first & valid)) == [1, 648]
+    assert list(np.flatnonzero(valid[:648])) == list(range(1, 648, 2))
+    expect = [int(value, 16) for value in read_hex(CASES / "leave_in_drop_window" / "expect.hex")]
+    assert expect == [model.FLAG_MISSING | model.FLAG_DROPPED, 4, 1, 0x0101]
+    assert sorted((chain, sector) for chain, sector, *_ in record_fields("leave_in_drop_window")) == \
+        [(0, sector) for sector in range(4)]
+    check_sram_sums("leave_in_drop_window", 1, 1, 1, range(0, model.TAPS, 5))
+    written = [int(line, 16) >> 128 for line in read_hex(CASES / "leave_in_drop_window" / "sram.hex")]
+    chain_1 = written[model.SRAM_WORDS:2 * model.SRAM_WORDS]
+    assert chain_1[:4 * model.RESPONSE_WORDS] == [1] * 2 * model.RESPONSE_WORDS + [0] * 2 * model.RESPONSE_WORDS
 
 
 def test_every_chain_cut_after_its_last_response():
