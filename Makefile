@@ -247,12 +247,16 @@ ci-early-promontory: $(BUILD)/promontory/synth/promontory.v
 include checks/checks.mk
 
 # Every level to GDS and its hand-off views, and each level's leakage
-# recovery, then the sign-off command on each configuration and the
-# project's own checks. Each part runs whatever the others give, and the
-# target fails if any of them failed.
+# recovery, then each level's floorplan and scan check on its placed
+# database, the sign-off command on each configuration and the project's
+# own checks. Each part runs whatever the others give, and the target
+# fails if any of them failed.
 .PHONY: signoff
 signoff: correlator_tile correlator_tile-leakage promontory promontory-leakage
 	@failed=""; \
+	for level in correlator_tile promontory; do \
+	  $(MAKE) --no-print-directory $$level-check THREADS=$(THREADS) || failed="$$failed $$level-check"; \
+	done; \
 	for level in correlator_tile correlator_tile.leakage promontory promontory.leakage; do \
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(THREADS) || failed="$$failed $$level"; \
 	done; \

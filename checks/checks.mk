@@ -69,12 +69,17 @@ checks-clock-tree:
 # ---------------------------------------------------------------------------
 # Flat timing of the hierarchy, one session per corner and mode
 # ---------------------------------------------------------------------------
-# The first session writes the joined SPEF into CHECK_OUT/flat_timing, and
-# the others reuse it
+# The delivered top and its leakage recovery, or the stage that CHECK_STAGE
+# names. The first session of a stage writes the joined SPEF into
+# CHECK_OUT/flat_timing_STAGE, and the others reuse it.
+FLAT_STAGES := $(or $(CHECK_STAGE),final leakage)
+
 checks-flat-timing:
-	@status=0; for corner in $(CHECK_CORNERS); do \
-	  for mode in $(CHECK_MODES); do \
-	    $(call check_log,env $(CHECK_ENV) PYTHON_EXE=$(PYTHON_EXE) CHECK_SCRIPT=checks/flat_timing.tcl CHECK_CORNER=$$corner CHECK_MODE=$$mode $(CHECK_STA),flat_timing_$${mode}_$$corner) || status=1; \
+	@status=0; for stage in $(FLAT_STAGES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    for mode in $(CHECK_MODES); do \
+	      $(call check_log,env $(CHECK_ENV) CHECK_STAGE=$$stage PYTHON_EXE=$(PYTHON_EXE) CHECK_SCRIPT=checks/flat_timing.tcl CHECK_CORNER=$$corner CHECK_MODE=$$mode $(CHECK_STA),flat_timing_$${stage}_$${mode}_$$corner) || status=1; \
+	    done; \
 	  done; \
 	done; exit $$status
 

@@ -30,10 +30,12 @@ set tiles [get_cells -filter "ref_name == $tile_master" *]
 if {[llength $tiles] != 8} {
   error "[llength $tiles] instances of $tile_master, 8 expected"
 }
+set flat_tile_names {}
 foreach tile $tiles {
   if {![llength [get_cells -quiet [get_full_name $tile]/*]]} {
     error "[get_full_name $tile] is linked as a black box"
   }
+  lappend flat_tile_names [get_full_name $tile]
 }
 
 # ---------------------------------------------------------------------------
@@ -45,9 +47,8 @@ foreach tile $tiles {
 # wire nor its loads. Read before, OpenSTA 3.1 joins them through its -path
 # handling alone, so the joined file is written here and checked below.
 # It is written once and reused while its inputs are unchanged.
-set tile_spef $build/$tile_master/final/$tile_master.spef
-set top_spef  $build/$design_top/final/$design_top.spef
-set flat_folder [check_setting CHECK_OUT build/checks]/flat_timing
+set stage [check_setting CHECK_STAGE final]
+set flat_folder [check_setting CHECK_OUT build/checks]/flat_timing_$stage
 set flat_spef   $flat_folder/$design_top.spef
 set flat_stamp  $flat_folder/$design_top.spef.stamp
 set pins_file   $flat_folder/tile_pins.txt
@@ -56,8 +57,8 @@ if {$estimate} {
   note "no parasitics read: wires are not counted, so every figure is an estimate"
   figure parasitics 0
 } else {
-  require_file $tile_spef
-  require_file $top_spef
+  set tile_spef [stage_file $tile_master spef]
+  set top_spef  [stage_file $design_top spef]
   file mkdir $flat_folder
 
   # Outer net of every tile pin
@@ -201,12 +202,46 @@ if {!$estimate} {
   }
 }
 
-# Constraints of the mode, with the specification's 5% on-chip variation
-read_sdc constraints/$design_top.$mode.sdc
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+# The mode's constraints are read from a copy that also sources
+# top_registers.tcl, so that their port budgets count from the top's own
+# registers and not from a tile flop.
+set helper_line "source /opt/signoff/sdc.tcl"
+set channel [open constraints/$design_top.$mode.sdc]
+set sdc_lines [split [read $channel] \n]
+close $channel
+set helper_at [lsearch -all -exact $sdc_lines $helper_line]
+if {[llength $helper_at] != 1} {
+  error "constraints/$design_top.$mode.sdc: [llength $helper_at] lines '$helper_line', 1 expected"
+}
+set sdc_lines [linsert $sdc_lines [expr {[lindex $helper_at 0] + 1}] "source checks/top_registers.tcl"]
+file mkdir $flat_folder
+set flat_sdc $flat_folder/$design_top.$mode.$corner.sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel [join $sdc_lines \n]
+close $channel
+
+# With the specification's 5% on-chip variation
+read_sdc $flat_sdc
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 if {!$estimate} {
   set_propagated_clock [all_clocks]
+}
+
+# Each clock's reference register, once the tree is timed
+if {!$estimate && ![array exists ::clock_arrival::chosen]} {
+  error "no reference register chosen by the constraints"
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock label
+  if {[lindex [split $label /] 0] in $flat_tile_names} {
+    error "the budgets of $clock count from $label, a tile flop"
+  }
+  note [format "budgets of %s from %s, mean arrival at the top's registers %.1f ps" \
+          $clock $label [mean_clock_arrival $clock]]
 }
 
 # ---------------------------------------------------------------------------

@@ -71,7 +71,7 @@ set synth_macro_liberty [list \
 # of tiles with its corridor on its north side, then the SRAM strip
 # The tiles set the outline, 339.3 by 380.4 um (P40) with the tile's
 # 160.9 by 64.8 um abstract (T12)
-set aspect_ratio      0.94
+set aspect_ratio      0.892
 set utilization       0.53
 set utilization_tolerance 0.02
 # Utilization counts the tiles by the cells of their routed database and the
