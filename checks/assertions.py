@@ -59,6 +59,14 @@ MUTANTS = {
         ],
         "fires": "response write",
     },
+    "field_join": {
+        "level": "promontory",
+        "text": "joins of field_control stuck at 1 on a start on a chain that has absorbed",
+        "edits": [("rtl/field_control.sv",
+                   r"/^        if (absorbed_now) begin$/{n;s/drops   = 1'b1;/drops   = 1'b1;\n          joins   = 1'b1;/}")],
+        "derived": [],
+        "fires": "field join",
+    },
 }
 
 # Directed benches, on a unit or on the top
@@ -79,7 +87,7 @@ DIRECTED = {
 }
 
 # Cover figures that the silent bench runs of a level must reach
-LEVEL_COVERS = {"correlator_tile": [], "promontory": ["first_stores", "scan_reads"]}
+LEVEL_COVERS = {"correlator_tile": [], "promontory": ["first_stores", "scan_reads", "absorbed_starts"]}
 
 misses = []
 
