@@ -75,6 +75,7 @@ if {abs($ratio - $aspect_ratio) > 0.02 * $aspect_ratio} {
 # a hardened block by the cells of its own database, any other macro by
 # its outline. Without such settings macros do not count.
 set macro_cells [dict create]
+set macro_blocks [dict create]
 if {[info exists macro_databases]} {
   dict for {name path} $macro_databases {
     if {![file exists $path]} {
@@ -90,6 +91,7 @@ if {[info exists macro_databases]} {
       set cells [expr {$cells + [$master getWidth] * [$master getHeight] / $units / $units}]
     }
     dict set macro_cells $name $cells
+    dict set macro_blocks $name [[$macro_db getChip] getBlock]
     pass [format "%s holds %.1f um2 of cells (%s)" $name $cells $path]
   }
 }
@@ -294,7 +296,9 @@ if {$wired} {
 # Scan chains
 # ---------------------------------------------------------------------------
 # Each chain is traced from scan_in[i] through buffers and inverters to the
-# scan inputs of the next flop, and must end on scan_out[i].
+# scan inputs of the next flop, and must end on scan_out[i]. A chain of a
+# hardened block enters it at its scan_in[k] pin and leaves at its
+# scan_out[k] pin, and the block's own database gives the flops between.
 proc next_in_chain {net} {
   set found {}
   set nets [list $net]
@@ -315,6 +319,9 @@ proc next_in_chain {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
+      } elseif {[[$inst getMaster] isBlock]
+                && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+        lappend found [list block [list $inst $index]]
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -338,45 +345,91 @@ set first_chain 0
 if {[info exists scan_chain_offset]} {
   set first_chain $scan_chain_offset
 }
+# {own_flops all_flops end}: the chain from a net to the port that ends it,
+# or to the first fault, with its flops in this block and in all
+proc trace_chain {net limit} {
+  set own 0
+  set all 0
+  while {1} {
+    set next [next_in_chain $net]
+    if {[llength $next] != 1} {
+      return [list $own $all "a fork or an open end after $all flops ([llength $next] successors)"]
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      return [list $own $all $object]
+    }
+    if {$kind eq "block"} {
+      lassign $object inst index
+      set inner [block_chain [[$inst getMaster] getName] $index]
+      if {$inner < 0} {
+        return [list $own $all "[$inst getName]/scan_in\[$index\], whose own chain is not whole"]
+      }
+      incr all $inner
+      set pin [$inst findITerm "scan_out\[$index\]"]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return [list $own $all "[$inst getName]/scan_out\[$index\], left open"]
+      }
+      set net [$pin getNet]
+      continue
+    }
+    incr own
+    incr all
+    if {$own > $limit} {
+      return [list $own $all "a loop"]
+    }
+    set net [[$object findITerm QN] getNet]
+  }
+}
+
+# Flops of chain k of a hardened block, from its own database, or -1
+proc block_chain {master index} {
+  if {[info exists ::block_chains($master,$index)]} {
+    return $::block_chains($master,$index)
+  }
+  set length -1
+  if {[dict exists $::macro_blocks $master]} {
+    set inner [dict get $::macro_blocks $master]
+    set port [$inner findBTerm "scan_in\[$index\]"]
+    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+      set flops 0
+      foreach inst [$inner getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+          incr flops
+        }
+      }
+      lassign [trace_chain [$port getNet] $flops] own all end
+      if {$end eq "scan_out\[$index\]"} {
+        set length $all
+      }
+    }
+  }
+  set ::block_chains($master,$index) $length
+  return $length
+}
+
 set stitched 0
 set chain_misses 0
-for {set chain $first_chain} {$chain < $first_chain + $scan_chains} {incr chain} {
+for {set chain 0} {$chain < $first_chain + $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     miss "scan_in\[$chain\] is missing or unconnected"
     incr chain_misses
     continue
   }
-  set net [$port getNet]
-  set length 0
-  set end ""
-  while {1} {
-    set next [next_in_chain $net]
-    if {[llength $next] != 1} {
-      set end "a fork or an open end after $length flops ([llength $next] successors)"
-      break
-    }
-    lassign [lindex $next 0] kind object
-    if {$kind eq "port"} {
-      set end $object
-      break
-    }
-    incr length
-    if {$length > $flops} {
-      set end "a loop"
-      break
-    }
-    set net [[$object findITerm QN] getNet]
-  }
-  incr stitched $length
+  lassign [trace_chain [$port getNet] $flops] own length end
+  incr stitched $own
   if {$end ne "scan_out\[$chain\]"} {
     miss "chain $chain ends at $end"
     incr chain_misses
   } elseif {$length > $scan_chain_limit} {
     miss "chain $chain holds $length flops, limit $scan_chain_limit"
     incr chain_misses
+  } elseif {$chain < $first_chain && $own == $length} {
+    miss "chain $chain passes through no hardened block"
+    incr chain_misses
   } else {
-    puts "      chain $chain: $length flops"
+    puts "      chain $chain: $length flops, $own of them in this level"
   }
 }
 if {$stitched != $flops} {
@@ -395,7 +448,7 @@ if {$plain} {
   incr chain_misses
 }
 if {!$chain_misses} {
-  pass "$scan_chains chains hold all $flops flops, at most $scan_chain_limit each"
+  pass "[expr {$first_chain + $scan_chains}] chains hold all $flops flops of this level, at most $scan_chain_limit each"
 }
 
 # ---------------------------------------------------------------------------
