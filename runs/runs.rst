@@ -128,6 +128,12 @@ P47   promontory          eco             +6.6        0             +3.9        
 P47   promontory          final           +6.6        0             +3.9        -         0       86,593  82.83      top_repair
 P47   promontory          sign-off        +9.3        0             +3.9        -         0       86,577  82.83      top_repair
 P47L  promontory          sign-off        +5.3        0             +3.9        -         0       86,577  82.83      leakage
+T14   correlator_tile     final           +23.7       0             +10.6       0         0       40,265  59.49      field_starts
+T14   correlator_tile     sign-off        +22.0       0             +11.2       0         0       40,265  59.49      field_starts
+T14L  correlator_tile     sign-off        +10.1       0             +11.1       0         0       40,265  59.49      field_starts
+P48   promontory          placement       -19.9       -95           -6.6        -         -       77,020  -          field_starts
+P48   promontory          clock tree      -0.5        -1            +4.7        -         -       82,806  -          field_starts
+P48   promontory          global route    -0.3        -0            +5.8        0         -       85,922  -          field_starts
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -286,6 +292,19 @@ read -57.4 ps at SS before the swaps. Its sign-off row is a whole run with
 P47L is the top's leakage recovery on P47 of commit cf271d5 (``make
 promontory-leakage THREADS=8``) with a whole sign-off run with
 ``--record`` (10 cores, 29 min), SIGNOFF OPEN with only ``ir`` open.
+
+T14 and T14L rebuilt the tile and its leakage recovery from an empty
+build folder on a new machine from commit 0fb8909 (8 threads to the tree,
+6 from the global route on, 3 for the recovery; 2 h 27 min in all beside
+other work), with whole sign-off runs with ``--record`` (3 cores each),
+SIGNOFF PASS on both; their figures equal T13's and T13L's. P48 is the
+top of the RTL of commit 0fb8909 on T14's tile, with the floorplan and
+scan target of commit f668079, built in the main build folder at 10
+threads to its global route (floorplan 1 min, placement 13 min, tree 14
+min, global route with its repairs 61 min and the shift session 2 min)
+and 14 for the detailed route (``runs/field_starts.rst``). Its global
+route row is read after the repairs of both modes, and its cell count
+includes the shift session's 9 hold buffers.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

@@ -1,0 +1,139 @@
+.. ===========================================================================
+.. field_starts.rst : field-start rules and STATUS timing, and their runs
+.. ===========================================================================
+
+=========================================
+Field starts and STATUS, tests and layout
+=========================================
+
+1. Faults
+=========
+
+Two faults of the top's control were found after P47, and both are mended
+in commit 0fb8909. The tile is unchanged.
+
+A ranking could hold sectors of two training fields. In ABSORBING, a start
+inside a drop window was dropped on any chain, and a dropped start left a
+joined chain's subfield count running, so a chain that had not absorbed
+took its remaining sectors from the next field's samples. A start on a
+joined chain that had not absorbed also restarted it when another joined
+chain had already absorbed, whose own start of that field was then
+dropped. In both cases ``STATUS`` read as after a harmless drop. The
+field control now makes such a chain leave the field, which sets
+``STATUS.MISSING`` with ``STATUS.DROPPED``, and a 16-cycle restart window
+makes a chain that restarted just ahead of a start dropped on an absorbed
+chain leave as well (specification 4.3, rules 4 and 5). A drop window no
+longer decides starts while a field is open.
+
+``STATUS`` showed its flags one cycle after the state and chains that the
+same event changed, because the flags pass two registers (the pulse and
+the sticky bit) and the state and chains one. The register file now takes
+the state and the joined and absorbed chains one cycle late too.
+
+2. Tests before and after
+=========================
+
+Three new model cases and the directed tests of ``+test=fields`` were run
+on a copy of the RTL of commit e721da8 and on the mended RTL, with the
+simulator command that sign-off uses. The results are given in the next
+table.
+
+====================================  ==============================  =========
+Run                                   RTL of e721da8                  Mended
+====================================  ==============================  =========
+review, ``leave_in_drop_window``      BENCH FAIL, 44 errors           PASS
+review, ``leave_before_drop``         BENCH FAIL, 57 errors           PASS
+review, ``leave_after_restart``       BENCH FAIL, 63 errors           PASS
+review, ``restart_at_done``           BENCH FAIL, 41 errors           PASS
+``+test=fields``                      BENCH FAIL, 62 errors           PASS
+====================================  ==============================  =========
+
+In ``leave_in_drop_window`` (chain 0 at full rate, chain 1 at half rate,
+chain 1's next start 8 cycles after chain 0's dropped one), the old RTL
+ranked chain 1's sector 2 from the next field's samples. The STATUS tests
+read the word eight times back to back and move the event one ``clk``
+cycle later each trial, until a read crosses the event. On the old RTL
+they read ``07070000`` after an abort in STREAMING (IDLE without
+ABORTED), ``01010201`` for an absorption in the cycle of a dropped start,
+and ``01030401`` where chain 1 now leaves. Two earlier directed tests had
+encoded the mixing as intended, and now expect the leave. The case
+``restart_at_done`` changes: chain 0's start comes in the cycle in which
+chains 1 and 2 absorb, so chain 0 leaves and 4 records are ranked, not 6.
+
+The model now decides every start of a cycle on the windows as they stood
+at its start. It had counted a drop earlier in the same cycle as a running
+drop window, which no committed case reached. Every case's ``expect.hex``
+gains the ``STATUS`` chains, and the bench checks the whole word after
+each case. The model's tests pass (55).
+
+3. Sign-off groups and own checks on the RTL
+============================================
+
+``signoff run signoff/promontory.toml --only
+lock,design,bench,mutants,coverage -j 4`` passed in 11 min 31 s: 12 of 12
+bench items, lines 99.46% and branches 98.32%, mutants 29 of 30 (one set
+aside) and 19 of 20 in control logic. The control survivor, number 103,
+holds ``joins`` at 1 on a chain that has absorbed, whose joined bit is
+already 1, whose counters no longer count, and which cannot be in a join
+window. It is equivalent by that reasoning, but the command's proof did not
+decide it within its time. An assertion bound into ``field_control``
+(``checks/assertions/field_control_assertions.sv``) now requires that a
+chain joins only while it is not joined, and ``make
+checks-assertion-mutants`` puts the survivor's change into every chain's
+field control: the assertion fired in ``+test=review`` (the bench had
+passed ``+test=workload`` with the mutant in). The silent runs of the top
+pass with it bound, and reach its cover of starts on absorbed chains
+while a field is open. The other survivor, number 15, is the tile's
+response write enable, which ``make checks-assertion-mutants`` catches by
+its assertion in ``+test=review``. ``.ci/run`` on a clean clone passed in 16 min 31 s
+while the tile's detailed route ran beside it. ``make
+checks-status-flags checks-reset-overlap checks-assertions
+checks-assertion-mutants`` pass, the top's assertion runs taking 17.7 s
+(review) and 21.8 s (fields).
+
+4. Layout
+=========
+
+The tile was rebuilt from an empty build folder at the thread counts of
+T13 (T14). Its final stage reads setup +23.7 ps at SS and hold +10.6 ps
+at FF, and whole sign-off runs with ``--record`` give SIGNOFF PASS on the
+tile (26 checks) and on its leakage recovery (28 checks, T14L), with
+T13's and T13L's figures.
+
+The top of commit f668079 (P48) was built on it at 10 threads. Its stages
+are compared with P43's, the last top built from its floorplan, in the
+next table.
+
+===============================  ==================  ==================
+Figure                           P43                 P48
+===============================  ==================  ==================
+placed setup at SS (TNS)         -32.8 ps (-113 ps)  -19.9 ps (-95 ps)
+placed hold at FF                -6.8 ps             -6.6 ps
+tree setup at SS (TNS)           -7.1 ps (-8 ps)     -0.5 ps (-1 ps)
+tree hold at FF                  +4.9 ps             +4.7 ps
+cells after the tree             82,781              82,806
+global route setup at SS         -0.1 ps             -0.3 ps
+global route hold at FF          +6.5 ps             +5.8 ps
+cells after the global route     86,357              85,922
+===============================  ==================  ==================
+
+The global route's setup repair started at -45.4 ps at SS, worst at
+``u_engine_control.drop_count[2]``, which the start rules now reach
+through the absorbed state of every chain, and ended at +0.08 ps with 103
+buffers and 332 cells resized. Its hold repair found 2,618 endpoints at
+FF (-5.6 ps, TNS -25.9 ps) and reroutes the changed nets globally after
+each buffer. It inserted 2,701 hold buffers in 53 minutes, against P43's
+1,516, and the shift session 9 more. After both the global route reads
+setup -0.3 ps at SS (TNS -0.3 ps), hold +5.8 ps at FF and +19.3 ps at SS,
+with no overflow (M2 26.5%, M3 29.5% of their resources) and 919,348 um of
+wire. The detailed route was started at 14 threads.
+
+The floorplan and scan check (``make promontory-check``) ran on the top
+for the first time, on P48's placed database. It passed the outline
+(0.892:1), utilization, every macro's orientation, the 1,532 signal pins'
+edges and layers and the routing layers, and missed 72 of 12,154 scan
+flops: it traced only the top's own chains, so the flop that each tile
+chain takes on its way to ``scan_out`` was in none. With the tile's chains
+traced through its own database (commit ce49eac) all 85 chains pass, the
+tile chains at 840 or 841 flops. With one tile's ``scan_out[4]``
+disconnected in a copy of the database, the check misses chain 31.
