@@ -246,9 +246,9 @@ The slave takes an address phase when ``hsel``, ``hready`` and ``htrans[1]``
 are high. NONSEQ and SEQ are treated alike. IDLE and BUSY get a zero-wait
 OKAY response. The slave handles one transfer at a time and crosses it to
 the compute domain, driving ``hreadyout`` low until the compute half
-answers. A register transfer typically has five to seven wait states, and
-at most 16. At the periods of section 2, a transfer whose address phase
-follows two or more idle bus cycles has five. One whose address phase comes
+answers. At the periods of section 2, a register transfer typically has
+five to seven wait states, and at most 16, and a transfer whose address
+phase follows two or more idle bus cycles has five. One whose address phase comes
 in the last cycle of the previous transfer, or one cycle after it, can wait
 one or two cycles more, because its request is raised only once the previous
 acknowledge has crossed back low. A read of an SRAM window can wait longer
@@ -301,7 +301,7 @@ Offset   Name              Type  Reset         Content
 0x0010   ``SECTORS``       RW    0x00000015    [4:0] S, 1 to 21
 0x0014   ``REPEATS``       RW    0x00000001    [5:0] R, 1 to 32
 0x0018   ``THRESHOLD``     RW    0xFFFFFFFF    first-arrival threshold on tap power
-0x001C   ``RESULT_COUNT``  RO    0x00000000    [3:0] records of the last ranked field
+0x001C   ``RESULT_COUNT``  RO    0x00000000    [3:0] records in the record window
 0x0020   ``FIELD_COUNT``   RO    0x00000000    [15:0] fields ranked, wrapping at 2^16
 0x0100   record window     RO    0x00000000    section 6.4
 0x8000   SRAM window       RO    kept          section 6.5

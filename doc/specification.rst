@@ -593,8 +593,8 @@ The slave takes one transfer at a time. Every transfer crosses to the
 compute domain by a request/acknowledge handshake through two-stage
 synchronizers, with address and data held until acknowledged. The slave
 inserts wait states (``hreadyout`` low) until the compute half answers. A
-register transfer typically has five to seven wait states, and at most 16.
-``htrans`` IDLE and BUSY get a zero-wait OKAY. NONSEQ and SEQ are treated
+register transfer typically has five to seven wait states, and at most 16,
+counted with ``clk`` at 888 ps and ``hclk`` at 2.5 ns. ``htrans`` IDLE and BUSY get a zero-wait OKAY. NONSEQ and SEQ are treated
 alike, and ``hburst``, ``hprot`` and ``hmastlock`` are not used.
 
 A transfer gets the two-cycle ERROR response when its size is not a word
@@ -625,7 +625,7 @@ Offset    Name              Type  Reset         Function
 0x0010    ``SECTORS``       RW    21            [4:0] S, 1 to 21
 0x0014    ``REPEATS``       RW    1             [5:0] R, 1 to 32
 0x0018    ``THRESHOLD``     RW    0xFFFFFFFF    first-arrival threshold
-0x001C    ``RESULT_COUNT``  RO    0             [3:0] records of the last field
+0x001C    ``RESULT_COUNT``  RO    0             [3:0] records in the record window
 0x0020    ``FIELD_COUNT``   RO    0             [15:0] fields ranked
 ========  ================  ====  ============  ================================
 
