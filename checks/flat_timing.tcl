@@ -30,6 +30,7 @@ set tiles [get_cells -filter "ref_name == $tile_master" *]
 if {[llength $tiles] != 8} {
   error "[llength $tiles] instances of $tile_master, 8 expected"
 }
+set flat_macro_masters [list $sram_master]
 set flat_tile_names {}
 foreach tile $tiles {
   if {![llength [get_cells -quiet [get_full_name $tile]/*]]} {
@@ -237,8 +238,10 @@ if {!$estimate && ![array exists ::clock_arrival::chosen]} {
 }
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock label
-  if {[lindex [split $label /] 0] in $flat_tile_names} {
-    error "the budgets of $clock count from $label, a tile flop"
+  set pin $::clock_arrival::chosen($key)
+  if {[lindex [split $label /] 0] in $flat_tile_names
+      || [[[$pin instance] cell] name] in $flat_macro_masters} {
+    error "the budgets of $clock count from $label, a macro pin or a tile flop"
   }
   note [format "budgets of %s from %s, mean arrival at the top's registers %.1f ps" \
           $clock $label [mean_clock_arrival $clock]]

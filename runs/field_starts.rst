@@ -137,3 +137,15 @@ chain takes on its way to ``scan_out`` was in none. With the tile's chains
 traced through its own database (commit ce49eac) all 85 chains pass, the
 tile chains at 840 or 841 flops. With one tile's ``scan_out[4]``
 disconnected in a copy of the database, the check misses chain 31.
+
+The flat check's new reference was tried on P48's global-route netlists
+with both levels' cells and no parasitics, the clocks propagated through
+the cells alone. Read as they are, the constraints take the budgets of
+``clk`` from an SRAM's clock pin, with a mean of 298.1 ps over every
+register, tile flops and SRAMs included. Read through
+``checks/top_registers.tcl``, they take them from a statistics engine
+flop, with a mean of 365.6 ps over the top's own registers. The check's
+guard stopped on the first reading ("the budgets of clk count from
+g_chain[3].u_chain_unit.u_sram.u_ram/clk, a macro pin or a tile flop").
+In estimate mode (``CHECK_PARASITICS=estimate``, no tree) the check runs
+its copied constraints through and passes at SS in ``func``.
