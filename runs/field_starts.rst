@@ -126,7 +126,10 @@ each buffer. It inserted 2,701 hold buffers in 53 minutes, against P43's
 1,516, and the shift session 9 more. After both the global route reads
 setup -0.3 ps at SS (TNS -0.3 ps), hold +5.8 ps at FF and +19.3 ps at SS,
 with no overflow (M2 26.5%, M3 29.5% of their resources) and 919,348 um of
-wire. The detailed route was started at 14 threads.
+wire. The detailed route at 14 threads read 15,765 violations after its
+first iteration, 1 h 16 min from its start (P40: 14,945 after 36 min),
+and was stopped in its second iteration when the session ended, with no
+database. The global route's database is the point from which P48 goes on.
 
 The floorplan and scan check (``make promontory-check``) ran on the top
 for the first time, on P48's placed database. It passed the outline

@@ -134,6 +134,7 @@ T14L  correlator_tile     sign-off        +10.1       0             +11.1       
 P48   promontory          placement       -19.9       -95           -6.6        -         -       77,020  -          field_starts
 P48   promontory          clock tree      -0.5        -1            +4.7        -         -       82,806  -          field_starts
 P48   promontory          global route    -0.3        -0            +5.8        0         -       85,922  -          field_starts
+P48   promontory          detailed route  -           -             -           -         15,765  85,922  -          field_starts
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -304,7 +305,10 @@ threads to its global route (floorplan 1 min, placement 13 min, tree 14
 min, global route with its repairs 61 min and the shift session 2 min)
 and 14 for the detailed route (``runs/field_starts.rst``). Its global
 route row is read after the repairs of both modes, and its cell count
-includes the shift session's 9 hold buffers.
+includes the shift session's 9 hold buffers. Its detailed route row gives the
+router's count after its first iteration (1 h 16 min from the route's
+start); the route was stopped in its second iteration when the session
+ended, and wrote no database.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x
