@@ -125,8 +125,10 @@ each.
 |       | and mix them in one ranking.           |           | restart window (specification 4.3, rules | +test=review, cases          |
 |       |                                        |           | 1 to 5). A chain that cannot complete    | ``leave_in_drop_window``,    |
 |       |                                        |           | the field with the others leaves it, and | ``leave_before_drop``,       |
-|       |                                        |           | ``STATUS.MISSING`` is set.               | ``leave_after_restart`` and  |
-|       |                                        |           |                                          | ``restart_at_done``          |
+|       |                                        |           | ``STATUS.MISSING`` is set. A leave after | ``leave_after_restart``,     |
+|       |                                        |           | the others' last response moves the      | ``restart_at_done``,         |
+|       |                                        |           | ranking count to the leaving start       | ``leave_long_after`` and     |
+|       |                                        |           | (specification 4.5).                     | ``leave_just_after``         |
 +-------+----------------------------------------+-----------+------------------------------------------+------------------------------+
 | C5    | The time at which new values of S, R,  | moderate  | They are latched when a field opens, and | +test=fields                 |
 |       | the chain mask and the threshold take  |           | later writes apply to the next field     |                              |

@@ -231,7 +231,9 @@ ranks. Bit 63 of beat 1 marks the last record.
 The first beat is valid at most S x W + 80 cycles after group 139 of the
 field's last subfield is at the west port, on the chain whose last response
 is complete last (specification 4.5). The count starts there even when a
-``sample_first`` in groups 140 to 159 cuts that subfield. The figure is
+``sample_first`` in groups 140 to 159 cuts that subfield. When a chain
+leaves the field after that group (section 7.2), it starts from the cycle
+in which the leaving chain's start is at the west port. The figure is
 1,088 cycles at S = 21, with 168 candidates from eight chains, against the
 specification's bound of 2,100 cycles. The records are in the record window
 (section 6.4) before the first beat is valid.

@@ -209,7 +209,8 @@ def write_top_case(folder, first, valid, data_i, data_q, sectors, repeats, mask,
         for address in range(model.SRAM_WORDS):
             written = bool(result.sram.written[chain, address])
             sram.append((int(written) << 128) | (result.sram.word(chain, address) if written else 0))
-    params = [rows, sectors, repeats, mask, threshold, len(result.rankings), len(beats), 0]
+    leave_row = next((row for row in reversed(result.control.leave_rows) if row is not None), 0)
+    params = [rows, sectors, repeats, mask, threshold, len(result.rankings), len(beats), leave_row]
     expect = [result.flags, result.result_count, result.field_count, result.status_chains]
 
     write_hex(folder / "params.hex", params, 32)
@@ -830,6 +831,66 @@ def case_leave_after_restart():
                 "chain 0's start inside the restart window")
         require(left == dropped, "chain 1 leaves at chain 0's dropped start")
         require_chain_0_alone(result, model.FLAG_RESTARTED | model.FLAG_DROPPED | model.FLAG_MISSING)
+    return case, check
+
+
+# Chains 0 and 2 take the field at full rate and absorb it at group 139 of
+# subfield 2 (row 459). Chain 5 takes it at half rate from row 1 and starts
+# its next field at full rate in leave_row, after they have absorbed.
+LATE_LEAVE_SECTORS = 3
+LATE_LEAVE_ABSORBED = (LATE_LEAVE_SECTORS - 1) * model.SUBFIELD_GROUPS + model.DONE_GROUP
+
+
+def late_leave_case(seed, leave_row):
+    rng = np.random.default_rng(seed)
+    streams = {0: Stream(), 2: Stream(), 5: Stream()}
+    for chain in (0, 2):
+        streams[chain].send(*trn_field([random_channel(rng, 2) for _ in range(LATE_LEAVE_SECTORS)], 3.0, rng))
+
+    i, q = trn_field([random_channel(rng, 2) for _ in range(LATE_LEAVE_SECTORS)], 3.0, rng)
+    groups = (leave_row - 1) // 2
+    streams[5].idle(1)
+    streams[5].send(i[:groups * LANES], q[:groups * LANES], spacing=1)
+    streams[5].idle_until(leave_row)
+    streams[5].send(*trn_field([random_channel(rng, 2)], 3.0, rng))
+    return streams, LATE_LEAVE_SECTORS, 1, 0x25, DEFAULT_THRESHOLD
+
+
+def require_late_leave(result, first, delay, chain_5_sectors):
+    absorbed = {entry[1]: entry[0] for entry in result.control.log if entry[2] == "absorbed"}
+    left = log_times(result, "left", 5)
+    leave_row = LATE_LEAVE_ABSORBED + delay
+    require(first[leave_row, 5] and absorbed == {0: left[0] - delay, 2: left[0] - delay} and len(left) == 1,
+            f"chain 5 leaves {delay} cycles after chains 0 and 2 absorb")
+    require(result.control.leave_rows == [leave_row], "the ranking counts from chain 5's start")
+    require(len(result.rankings) == 1
+            and sorted((c["chain"], c["sector"]) for c in result.rankings[0])
+            == [(chain, sector) for chain in (0, 2) for sector in range(LATE_LEAVE_SECTORS)],
+            "one ranking of the sectors of chains 0 and 2")
+    require(result.flags == model.FLAG_DROPPED | model.FLAG_MISSING, "MISSING and DROPPED")
+    require(result.status_chains == 0x0505, "chains 0 and 2 joined and absorbed")
+    words = result.sram.written[5, :LATE_LEAVE_SECTORS * model.RESPONSE_WORDS]
+    require(list(words.reshape(LATE_LEAVE_SECTORS, -1).all(axis=1)) == chain_5_sectors,
+            "chain 5 stores the subfields before its start and none after")
+
+
+@top_case
+def case_leave_long_after():
+    delay = 200
+    case = late_leave_case(311, LATE_LEAVE_ABSORBED + delay)
+
+    def check(result, valid, first):
+        require_late_leave(result, first, delay, [True, True, False])
+    return case, check
+
+
+@top_case
+def case_leave_just_after():
+    delay = 8
+    case = late_leave_case(312, LATE_LEAVE_ABSORBED + delay)
+
+    def check(result, valid, first):
+        require_late_leave(result, first, delay, [True, False, False])
     return case, check
 
 

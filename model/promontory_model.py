@@ -473,6 +473,7 @@ class FieldControl:
         self.restarted = {}
         self.flags = 0
         self.rankings = []
+        self.leave_rows = []
         self.result_count = 0
         self.field_count = 0
         self.log = []
@@ -663,12 +664,14 @@ class FieldControl:
         # The scan reads one tap per cycle and every beat takes a cycle at least.
         # The first beat is valid within S*W + 80 cycles of the last done group,
         # and the bench holds result_ready high, allowing two cycles a beat. A
-        # leave that completes the field counts as a done group DONE_DELAY
-        # cycles before it.
+        # leave after that group moves the count to the row of its start.
         scan = self.sectors * TAPS
         end_row = time - DONE_DELAY if field.last_done_row is None else field.last_done_row
-        if field.leave_time is not None:
-            end_row = max(end_row, field.leave_time - DONE_DELAY)
+        leave_row = None
+        if field.leave_time is not None and field.leave_time - START_DELAY > end_row:
+            leave_row = field.leave_time - START_DELAY
+            end_row = leave_row
+        self.leave_rows.append(leave_row)
         self.busy_min = time + scan + beats - WINDOW_GUARD
         self.busy_max = end_row + scan + RANKING_MARGIN + 2 * beats + WINDOW_GUARD
         self.log.append((time, None, "ranked", (self.busy_min, self.busy_max)))

@@ -50,7 +50,7 @@ module promontory_tb;
   real   hperiod_ns = 2.5;
   string test_name  = "workload";
   string case_name  = "";
-  string case_list  = "r1_gains,r1_noise,r2_stop,r2_next,early_next,early_next_all,restart_at_done,r5_late_restart,r6_s1_r32,r8_zero,r9_few,saturate,near_saturation,ties_s21,case4_skew,missing,valid_gaps,leave_in_drop_window,leave_before_drop,leave_after_restart";
+  string case_list  = "r1_gains,r1_noise,r2_stop,r2_next,early_next,early_next_all,restart_at_done,r5_late_restart,r6_s1_r32,r8_zero,r9_few,saturate,near_saturation,ties_s21,case4_skew,missing,valid_gaps,leave_in_drop_window,leave_before_drop,leave_after_restart,leave_long_after,leave_just_after";
   string domain     = "compute";
   int    seed       = 1;
   int    max_cycles = 400000;
@@ -245,8 +245,12 @@ module promontory_tb;
   int           play_count  = 0;
   int           source_row  [CHAINS];
 
+  // Row of a start that makes a chain leave after the field's last response
+  int           leave_row   = -1;
+
   function automatic void clear_rows();
     play_count = 0;
+    leave_row  = -1;
   endfunction
 
   function automatic void put_row(int row, int chain, bit first, bit valid, logic [63:0] data);
@@ -596,9 +600,11 @@ module promontory_tb;
   // ===========================================================================
   // Result streams
   // ===========================================================================
-  int ranking_cycles_max = -1;
-  int last_beat_cycle    = -1;
-  int streams_checked    = 0;
+  int ranking_cycles_max  = -1;
+  int last_ranking_cycles = -1;
+  int last_ranking_origin = -1;
+  int last_beat_cycle     = -1;
+  int streams_checked     = 0;
 
   // Ranking cycles of the stream that started at cycle start
   function automatic void measure_ranking(int start, int sectors);
@@ -614,11 +620,19 @@ module promontory_tb;
     foreach (field_ends[k])
       if (field_ends[k] <= start - sectors * TAPS && field_ends[k] > last_end)
         last_end = field_ends[k];
+
+    // A chain that leaves after that group moves the count to its start
+    if (leave_row >= 0 && leave_row < play_next && row_cycle[leave_row] > last_end
+        && row_cycle[leave_row] <= start - sectors * TAPS)
+      last_end = row_cycle[leave_row];
+
     if (last_end < 0) begin
       fail($sformatf("a result stream started at cycle %0d with no field end before it", start));
       return;
     end
     ranking = start - last_end;
+    last_ranking_cycles = ranking;
+    last_ranking_origin = last_end;
     if (ranking > ranking_cycles_max)
       ranking_cycles_max = ranking;
     if (ranking > sectors * TAPS + RANKING_MARGIN || ranking > RANKING_BOUND)
@@ -840,6 +854,14 @@ module promontory_tb;
     field_starts.delete();
     clear_rows();
     void'(place_case(percent));
+
+    // The leaving start, wherever gaps have moved its row
+    for (int r = 0; r < play_count && case_params[7] != 0 && leave_row < 0; r++)
+      for (int c = 0; c < CHAINS; c++)
+        if (play_source[r][c] == int'(case_params[7]) && play_row[r][520 + c])
+          leave_row = r;
+    if (case_params[7] != 0 && leave_row < 0)
+      fail($sformatf("case %s has no start in row %0d", name, case_params[7]));
     start_rows(0, play_count);
     expect_beats(beats, play_count + ranking_timeout(sectors) * rankings, name, sectors);
     wait (play_next >= play_end);
@@ -1322,6 +1344,64 @@ module promontory_tb;
     bus_expect(STATUS, 32'h5A5A_0000, '1, "after the stream");
     bus_expect(RESULT_COUNT, 32'd8, '1, "after a field with mask 5A");
     bus_sync();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ranking time of a field that a chain leaves after the others absorbed it
+  // ---------------------------------------------------------------------------
+  localparam int LEAVE_SECTORS = 3;
+
+  // Chains 0 and 2 take the field at full rate and chain 5 at half rate.
+  // Chain 5 starts its next field some cycles after the others absorb, so it
+  // leaves, and the field is ranked on chains 0 and 2 from that start.
+  task automatic test_leave_ranking();
+    int          delays [2] = '{200, 8};
+    int          absorbed_row;
+    int          limit;
+    logic [31:0] fields_before;
+    string       what;
+
+    absorbed_row = (LEAVE_SECTORS - 1) * GROUPS + DONE_GROUP;
+    limit = LEAVE_SECTORS * TAPS + RANKING_MARGIN;
+    foreach (delays[k]) begin
+      what = $sformatf("field left %0d cycles after it was absorbed", delays[k]);
+      bus_capture(FIELD_COUNT);
+      bus_sync();
+      fields_before = master.captured_data[0];
+      configure(8'h25, LEAVE_SECTORS, 1, 32'd1_000_000);
+      make_fields(8'h25, LEAVE_SECTORS, 1);
+      expect_fields(8'h05, LEAVE_SECTORS, 1, 32'd1_000_000);
+
+      // Chain 5 at half rate from row 1 until its next start
+      clear_rows();
+      void'(place_fields(8'h05, 0, 0));
+      leave_row = absorbed_row + delays[k];
+      for (int g = 0; 2 * g + 1 < leave_row; g++)
+        put_row(2 * g + 1, 5, g == 0, 1'b1, field_groups[5][g]);
+      void'(place_groups(5, leave_row, field_samples(1, 1, random_beam(SIGNAL_CHANNEL, 2.0)), 0, 1'b0));
+
+      last_ranking_origin = -1;
+      bus_sync();
+      play_rows();
+      expect_beats(expected_beats, ranking_timeout(LEAVE_SECTORS), what, LEAVE_SECTORS);
+      if (last_ranking_origin != row_cycle[leave_row])
+        fail($sformatf("%s: ranking counted from cycle %0d, not from chain 5's start in cycle %0d", what,
+                       last_ranking_origin, row_cycle[leave_row]));
+      else
+        note($sformatf("%s: first beat %0d cycles after chain 5's start, %0d after group 139, limit %0d at S = %0d",
+                       what, last_ranking_cycles, last_ranking_cycles + delays[k], limit, LEAVE_SECTORS));
+      wait_cycles(300);
+      check_no_beats({what, ", after chain 5 left"});
+
+      // Registers and windows of chains 0 and 2 alone
+      bus_expect(STATUS, 32'h0505_0000 | MISSING | DROPPED, '1, {what, ", STATUS"});
+      bus_expect(RESULT_COUNT, 32'd6, '1, {what, ", RESULT_COUNT"});
+      bus_expect(FIELD_COUNT, fields_before + 1, '1, {what, ", FIELD_COUNT"});
+      records_against(expected_beats, 0, 6);
+      sram_against_fields(8'h05, LEAVE_SECTORS, 2);
+      bus_sync();
+      clear_flags();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2276,6 +2356,7 @@ module promontory_tb;
         test_status_words();
         test_skew();
         test_snr_range();
+        test_leave_ranking();
       end
       "resets":
         if (domain == "fabric")

@@ -405,6 +405,19 @@ def test_leave_in_the_drop_window_of_an_absorbed_chain():
     assert chain_1[:4 * model.RESPONSE_WORDS] == [1] * 2 * model.RESPONSE_WORDS + [0] * 2 * model.RESPONSE_WORDS
 
 
+def test_leave_after_the_others_absorbed():
+    absorbed = 2 * model.SUBFIELD_GROUPS + model.DONE_GROUP
+    for folder, delay in (("leave_long_after", 200), ("leave_just_after", 8)):
+        samples, valid, first = decode_chain(folder, 5)
+        assert list(np.flatnonzero(first & valid)) == [1, absorbed + delay]
+        params = [int(value, 16) for value in read_hex(CASES / folder / "params.hex")]
+        assert params[3] == 0x25 and params[7] == absorbed + delay
+        expect = [int(value, 16) for value in read_hex(CASES / folder / "expect.hex")]
+        assert expect == [model.FLAG_MISSING | model.FLAG_DROPPED, 6, 1, 0x0505]
+        assert sorted((chain, sector) for chain, sector, *_ in record_fields(folder)) == \
+            [(chain, sector) for chain in (0, 2) for sector in range(3)]
+
+
 def test_every_chain_cut_after_its_last_response():
     cut = model.SUBFIELD_GROUPS + model.DONE_GROUP + 1
     for chain in range(model.CHAINS):
