@@ -94,13 +94,19 @@ $(1)-groute: $$($(1)_OUT)/groute/$(1).odb
 $$(eval $$(call openroad_stage,$(1),route,groute/$(1).odb,flow/route.tcl,FLOW_ROUTE=detailed))
 
 # Repair of the routed design: the routed database's parasitics, then one
-# round a mode, the shift round routing the changes of both
+# round a mode, the shift round routing the changes of both. Each session
+# is a target of its own, so that a stopped stage restarts at the session
+# that did not finish (the top's shift round alone routes for hours).
 $$($(1)_OUT)/repair/inputs.sha: $$($(1)_OUT)/route/$(1).odb FORCE
 	$$(call stamp,$$@,$$< flow/repair.tcl $$($(1)_FILES),$$($(1)_SETUP),$(SECTIONS_repair),$$(OPENROAD_VERSION))
-$$($(1)_OUT)/repair/$(1).odb: $$($(1)_OUT)/repair/inputs.sha
-	rm -f $$@
+$$($(1)_OUT)/repair/route.spef: $$($(1)_OUT)/repair/inputs.sha
+	rm -f $$@ $$(@D)/func/$(1).odb $$(@D)/$(1).odb
 	time $$($(1)_ENV) $(OPENROAD) flow/repair.tcl > $$(@D)/parasitics.log 2>&1 || { tail -20 $$(@D)/parasitics.log; exit 1; }
-	time $$($(1)_ENV) FLOW_MODE=func $(OPENROAD) flow/repair.tcl > $$(@D)/func.log 2>&1 || { tail -20 $$(@D)/func.log; exit 1; }
+$$($(1)_OUT)/repair/func/$(1).odb: $$($(1)_OUT)/repair/route.spef
+	rm -f $$@ $$($(1)_OUT)/repair/$(1).odb
+	time $$($(1)_ENV) FLOW_MODE=func $(OPENROAD) flow/repair.tcl > $$($(1)_OUT)/repair/func.log 2>&1 || { tail -20 $$($(1)_OUT)/repair/func.log; exit 1; }
+$$($(1)_OUT)/repair/$(1).odb: $$($(1)_OUT)/repair/func/$(1).odb
+	rm -f $$@
 	time $$($(1)_ENV) FLOW_MODE=shift $(OPENROAD) flow/repair.tcl > $$(@D)/shift.log 2>&1 || { tail -20 $$(@D)/shift.log; exit 1; }
 $(1)-repair: $$($(1)_OUT)/repair/$(1).odb
 
