@@ -407,6 +407,15 @@ set input_wire_buffer BUFx12_ASAP7_75t_R
 # guides for every signal net.
 set repair_route_all 1
 
+# The tile's views carry none of its 5% derates, so a hold check at a tile
+# pin reads better than flat timing: u_tile4's sample_data[18] had +0.6 ps
+# at FF in the view and -13.9 ps flat on P48's routed top, and the even
+# chains' west ports run straight into the tiles. The repairs hold every
+# tile input 20 ps clear of its view's check, by a hold uncertainty at the
+# tiles' clock pins of the constraints' 8 ps plus that margin. The stages
+# after the repair read the constraints as written.
+set tile_hold_uncertainty 28
+
 # The incremental global route of the repairs reads the layers as the
 # global route stage did: the upper layers' adjustments, and the tile as a
 # standard cell. The obstructions over the tiles are already in the
@@ -415,6 +424,8 @@ proc before_repair_route {} {
   dict for {layer adjustment} $::upper_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  set_clock_uncertainty -hold $::tile_hold_uncertainty \
+    [get_pins -of_objects [get_cells -filter "ref_name == $::tile_master" *] -filter "name == clk"]
   if {![llength [info commands ::flow_global_route]]} {
     rename ::global_route ::flow_global_route
     proc ::global_route {args} {
