@@ -263,9 +263,12 @@ G14    The tile's Liberty views carry none of the 5% derates of its    guarded, 
        constraints: written with them and again with them set to 1,    paths into tile pins toward 40 ps of setup at
        the SS view came out the same but for its name (probe on        SS (24.9 ps left on u_tile7/scan_in[8], all
        T13). Sign-off times the top against the views, so a path into  SLVT), the leakage recovery takes none below
-       a tile reads better than in flat timing: u_tile0/rst_n +29.8    that, and flat timing passes on P47. Views
-       ps in the view against -3.4 ps flat at held_first (P46), 26.0   with the derates folded into their check arcs
-       ps of it derate on the tile's paths behind the pin.             would need the top rebuilt; not made
+       a tile reads better than in flat timing: u_tile0/rst_n +29.8    that, and flat timing passes on P47. The
+       ps in the view against -3.4 ps flat at held_first (P46), 26.0   top's repair holds every tile input 20 ps
+       ps of it derate on the tile's paths behind the pin. Hold at FF  clear of its view's hold check (not yet
+       reads better too: u_tile4/sample_data[18] +0.6 ps in the view   routed or checked flat). Views with the
+       against -13.9 ps flat (P48, routed, before the repair).         derates folded into their check arcs would
+                                                                       need the top rebuilt; not made
 =====  ==============================================================  ==============================================
 
 4. Surviving mutants

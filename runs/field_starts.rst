@@ -66,6 +66,21 @@ drop window, which no committed case reached. Every case's ``expect.hex``
 gains the ``STATUS`` chains, and the bench checks the whole word after
 each case. The model's tests pass (55).
 
+The ranking time of a field that a chain leaves after the others' last
+response counts from the leaving start (specification 4.5), and the bench
+measured it only from group 139 until commit 211b8fd. That commit adds the
+model cases ``leave_long_after`` and ``leave_just_after`` (chains 0 and 2
+at full rate, chain 5 at half rate, S = 3, chain 5's next start 200 and 8
+cycles after the others absorb) to the review list, and the same two
+trials to ``+test=fields``, which also require that the count runs from
+chain 5's start. On the RTL of commit 0fb8909 the first beat came 181
+cycles after the leaving start (381 after group 139) and 200 cycles (208),
+against S*W + 80 = 224. With the leave's clear of the joined bit removed
+from ``field_control`` in a copy of the RTL, ``+test=fields`` failed with
+79 errors (ranking 347 cycles, chain 5's sectors in the records, STATUS
+``25250300``), and the bench before the commit failed ``leave_long_after``
+at 381 cycles, counted from group 139.
+
 3. Sign-off groups and own checks on the RTL
 ============================================
 
@@ -90,6 +105,12 @@ while the tile's detailed route ran beside it. ``make
 checks-status-flags checks-reset-overlap checks-assertions
 checks-assertion-mutants`` pass, the top's assertion runs taking 17.7 s
 (review) and 21.8 s (fields).
+
+With the bench of commit 211b8fd the same groups passed again (``-j 2``,
+23 min 41 s beside the top's detailed route) with the same figures: 12 of
+12 bench items, lines 99.46%, branches 98.32%, mutants 29 of 30 and
+control 19 of 20 (survivors 15 and 103), and so did the four assertion
+checks above.
 
 4. Layout
 =========
@@ -126,10 +147,66 @@ each buffer. It inserted 2,701 hold buffers in 53 minutes, against P43's
 1,516, and the shift session 9 more. After both the global route reads
 setup -0.3 ps at SS (TNS -0.3 ps), hold +5.8 ps at FF and +19.3 ps at SS,
 with no overflow (M2 26.5%, M3 29.5% of their resources) and 919,348 um of
-wire. The detailed route at 14 threads read 15,765 violations after its
-first iteration, 1 h 16 min from its start (P40: 14,945 after 36 min),
-and was stopped in its second iteration when the session ended, with no
-database. The global route's database is the point from which P48 goes on.
+wire.
+
+The detailed route ran again from the global route at 14 threads
+(``make promontory-route``, 3 h 51 min) and ended at its last iteration, the 60th,
+with one M2 spacing violation at an SRAM's read-data pin
+(``g_chain[0]``'s ``sram_read_data[63]``). Its violations by iteration
+were these::
+
+  15765 1304 590 69 8 8 5 5 5 3 3 3 3 3 4 4 3 3 3 3 3 3 3 3 3 3 3 3 3 2
+  2 2 2 2 2 2 2 1 1 1 1 1 1 1 1 1 1 1 1 1
+
+The first two iterations took 79 and 80 minutes, against P40's 36 and 45
+minutes, and the rest about one minute each. The repair stage's
+extraction read the routed top at -26.2 ps setup at SS (TNS -119.8 ps),
+-19.2 ps hold at FF (TNS -271.8 ps, 213 endpoints) and 28 slew misses.
+Its functional round trimmed the tiles' clock legs (two delay buffers, on
+the first two rows, which were 17 to 26 ps ahead of the registers' mean
+of 525.7 ps), put repeaters on long wires into the tiles and beside long
+input ports, and repaired to setup +0.3 ps at SS and hold +5.0 ps at FF
+with no slew miss, on Steiner estimates for the 827 changed nets. It
+added 467 cells, 228 of them BUFx2.
+
+The flat check with its new reference ran on the routed top before the
+repair (a trial folder that links the route stage's netlist and the
+repair's extraction with T14's final netlist and SPEF, ``CHECK_STAGE=route``).
+At SS in ``func`` it takes the budgets of ``clk`` from a response store
+flop of chain 4, with a mean of 489.8 ps over the top's own registers,
+and misses setup by 77.7 ps (TNS -320.2 ps) on three paths from
+``scan_in[63]``, ``scan_in[70]`` and ``scan_in[61]`` into tiles 6 and 7,
+the long scan wires that the repair's repeaters and input buffers are for
+(P46 missed by 39.7 ps on such paths before them). Hold passes at SS
+(+12.7 ps in ``func``, +44.6 ps in ``shift``), and so does setup in
+``shift``. Hold at FF misses by 13.9 ps in ``func`` (TNS -1,331.6 ps) and
+by 16.3 ps in ``shift`` (TNS -1,560.5 ps). Of the 157 endpoints that miss
+in ``func``, 131 are ``held`` flops of u_tile4's and u_tile6's input
+stage behind their ``sample_data`` pins, the even chains' west ports,
+which run straight into the tiles, and the rest are top registers
+(sample corridors 3 and 5, chain 1's statistics engine), where the
+repair's own reading at FF was -19.2 ps before its hold round. The view's hold check at
+``u_tile4/sample_data[18]`` read +0.6 ps where flat timing reads -13.9 ps::
+
+  sample_data[274] -> input14128 (BUFx2) -> u_tile4/sample_data[18]
+  view:  arrival 282.0 ps, required 281.4 ps (tile clk pin 193.7 ps,
+         hold arc 79.7 ps), slack +0.6 ps
+  flat:  arrival 358.2 ps, required 372.1 ps (held[18] clock 360.9 ps),
+         slack -13.9 ps
+
+In the view tiles 4 and 6 each had 66 inputs under 20 ps of hold at FF,
+and the other tiles none under 18.9 ps. The tile's views carry no derate
+(design review G14), and the reference register of the flat check is
+clocked 7 ps later than the flow's in this case. Commit 0568877 makes the
+top's repair hold every tile input 20 ps clear of its view's check, by a
+hold uncertainty of 28 ps at the tiles' clock pins in the repair's own
+sessions (a trial moved the pin's slack by exactly 20 ps). The functional
+round then found 386 hold endpoints instead of 213, added 796 cells (557
+BUFx2) instead of 467 and changed 1,462 nets instead of 827, with the same
+setup and hold figures. The shift round, whose route of every signal net
+is the bulk of the stage, was not started, since it would not end within
+the session, and nothing after it has run, so the margin is not yet seen
+routed or in the flat check.
 
 The floorplan and scan check (``make promontory-check``) ran on the top
 for the first time, on P48's placed database. It passed the outline

@@ -11,7 +11,8 @@ Promontory-CE run table
 
 Every run below was made on 2026-12-20 (P31 to P40 and T11 to T12 on
 2026-12-21, P40's sign-off, P41, P42, T12L, T13, T13L, P43 and P45 on
-2026-12-22, P45L, P46, P46L, P47 and P47L on 2026-12-23) from the committed flow of
+2026-12-22, P45L, P46, P46L, P47, P47L, T14 and P48 to its global route on
+2026-12-23, P48's detailed route and repair on 2026-12-24) from the committed flow of
 its time, with the thread count given. Timing is at
 SS (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at FF
 with 8 ps. Utilization follows
@@ -134,7 +135,8 @@ T14L  correlator_tile     sign-off        +10.1       0             +11.1       
 P48   promontory          placement       -19.9       -95           -6.6        -         -       77,020  -          field_starts
 P48   promontory          clock tree      -0.5        -1            +4.7        -         -       82,806  -          field_starts
 P48   promontory          global route    -0.3        -0            +5.8        0         -       85,922  -          field_starts
-P48   promontory          detailed route  -           -             -           -         15,765  85,922  -          field_starts
+P48   promontory          detailed route  -26.2       -120          -19.2       -         1       85,922  -          field_starts
+P48   promontory          repair          +0.3        0             +5.0        -         -       86,718  -          field_starts
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -305,10 +307,18 @@ threads to its global route (floorplan 1 min, placement 13 min, tree 14
 min, global route with its repairs 61 min and the shift session 2 min)
 and 14 for the detailed route (``runs/field_starts.rst``). Its global
 route row is read after the repairs of both modes, and its cell count
-includes the shift session's 9 hold buffers. Its detailed route row gives the
-router's count after its first iteration (1 h 16 min from the route's
-start); the route was stopped in its second iteration when the session
-ended, and wrote no database.
+includes the shift session's 9 hold buffers. Its detailed route was run
+again from the global route on 2026-12-24 (``make promontory-route
+THREADS=14``, commit 16a71da, 3 h 51 min) and ended at its
+last iteration, the 60th, with one violation. Its row gives the repair stage's reading of the
+routed database on its extracted parasitics. The repair row is the
+functional round alone (``make build/promontory/repair/func/promontory.odb
+THREADS=14``, commit 0568877, 7 min), on the extracted parasitics with
+Steiner estimates for the 1,462 changed nets, whose hold figure includes
+the 20 ps margin at the tile pins. The round ran first at commit 29322ec
+without that margin (467 cells added, 827 nets changed, the same
+figures). The shift round, which routes every signal net again, and every
+stage after it were not run.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x
