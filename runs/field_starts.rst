@@ -203,7 +203,12 @@ hold uncertainty of 28 ps at the tiles' clock pins in the repair's own
 sessions (a trial moved the pin's slack by exactly 20 ps). The functional
 round then found 386 hold endpoints instead of 213, added 796 cells (557
 BUFx2) instead of 467 and changed 1,462 nets instead of 827, with the same
-setup and hold figures. The shift round, whose route of every signal net
+setup and hold figures. Read again in a trial session on the round's
+database, with the routed extraction for unchanged nets, no wire on the
+new ones and the constraints as written, every tile input has at least
+25.1 ps of hold in its view (tiles 4 and 6: 25.5 and 25.1 ps) and at
+least 21.0 ps of setup (u_tile6), which the ECO stage takes toward its
+40 ps. The shift round, whose route of every signal net
 is the bulk of the stage, was not started, since it would not end within
 the session, and nothing after it has run, so the margin is not yet seen
 routed or in the flat check.
