@@ -208,10 +208,61 @@ database, with the routed extraction for unchanged nets, no wire on the
 new ones and the constraints as written, every tile input has at least
 25.1 ps of hold in its view (tiles 4 and 6: 25.5 and 25.1 ps) and at
 least 21.0 ps of setup (u_tile6), which the ECO stage takes toward its
-40 ps. The shift round, whose route of every signal net
-is the bulk of the stage, was not started, since it would not end within
-the session, and nothing after it has run, so the margin is not yet seen
-routed or in the flat check.
+40 ps.
+
+The shift round (``make promontory-repair THREADS=14``, commit 38d6e4e,
+223 min) repaired nothing in ``shift`` and routed every signal net again
+from its guides in 217 min, to 0 violations after 40 iterations::
+
+  15936 1281 559 61 9 9 5 5 5 3 3 3 3 3 5 5 4 4 4 4 4 4 4 2 2 2 2 2 2 2 2
+  1 1 1 1 1 1 1 1 0
+
+Its extraction read ``shift`` at setup +411.2 ps at SS and hold -3.3 ps
+at FF (TNS -5.1 ps), with two slew misses. The ECO stage (``make
+promontory THREADS=14``) took setup at SS from -29.8 to +5.6 ps in ``func``
+with 184 flavour swaps in two rounds, and the tile inputs' worst setup in
+their views from 26.7 to 40.7 ps. It left hold at FF at -5.3 ps on one
+endpoint and two slew misses, which flavour swaps cannot mend. The final
+stage reads setup +5.6 ps at SS, hold -5.3 ps at FF, 86,718 cells and
+82.82% of the core.
+
+The sign-off command's whole run on P48 with ``--record`` (6 cores,
+commit 38d6e4e) fails three checks, each in ``signoff/pending``:
+
+* ``slack``: hold at FF, in both modes, -5.3 ps at one of 26,134
+  endpoints, the scan input of g_chain[4]'s response store
+  ``readout_word[78]``, fed from g_chain[6]'s ``readout_word[11]`` across
+  the die through one BUFx3. Setup is +2.2 ps at SS in ``func``, +411.2 ps
+  in ``shift``; hold is +19.7 ps at SS.
+* ``electrical``: slew at SS of 0.3282 ns at ``output14478/A``
+  (``corr_data[200]``, 47.2 fF from ``place6148``, a BUFx3 already in
+  SLVT) and 0.3218 ns at ``output15127/A``, against 0.32 ns.
+* ``crossings``: chain 84 (91 flops) ends on the first stage of the
+  bus-hold synchroniser in the AHB slave, whose output then also feeds
+  ``scan_out[84]``. The stitch by location has no rule against it; P47's
+  placement happened not to end a chain there.
+
+Every other check that had ended by the time of this record passed,
+among them LVS, routing, power, clocks, the bench, coverage and
+equivalence; ``ir`` stands open as the ``tool:`` row (3.6807% on VDD at
+u_tile4's centre node, 3.8729% on VSS at u_tile1's), where ``make
+checks-ir`` reads 1.050% and 1.936%.
+
+The flat check, counted from the top's own registers, ran on P48's final
+top at SS and FF in both modes. It passes ``func`` at SS (setup +2.2 ps,
+hold +19.7 ps), ``shift`` at SS (+411.2 / +44.2 ps) and ``shift`` at FF
+(hold +3.0 ps), and misses hold at FF in ``func`` by 5.3 ps at the same
+scan input. No tile input misses any more: the 20 ps hold margin at the
+tile pins closed the 157 endpoints of the trial before the repair.
+Utilization (54.78%), channels (8.856 um), the clock check at SS, TT and
+FF, scan shift through the 85 chains and the floorplan and scan check
+passed on P48.
+
+Each of the three misses needs a cell added or enlarged and a route of
+the changed nets, and on the top the repair routes every signal net again
+(3.6 h on this machine). The leakage recovery on P48 was started and not
+finished within the session, so its sign-off and flat check have not
+run.
 
 The floorplan and scan check (``make promontory-check``) ran on the top
 for the first time, on P48's placed database. It passed the outline

@@ -12,7 +12,7 @@ Promontory-CE run table
 Every run below was made on 2026-12-20 (P31 to P40 and T11 to T12 on
 2026-12-21, P40's sign-off, P41, P42, T12L, T13, T13L, P43 and P45 on
 2026-12-22, P45L, P46, P46L, P47, P47L, T14 and P48 to its global route on
-2026-12-23, P48's detailed route and repair on 2026-12-24) from the committed flow of
+2026-12-23, P48's detailed route, repair, ECO, finish and sign-off on 2026-12-24) from the committed flow of
 its time, with the thread count given. Timing is at
 SS (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, hold at FF
 with 8 ps. Utilization follows
@@ -137,6 +137,9 @@ P48   promontory          clock tree      -0.5        -1            +4.7        
 P48   promontory          global route    -0.3        -0            +5.8        0         -       85,922  -          field_starts
 P48   promontory          detailed route  -26.2       -120          -19.2       -         1       85,922  -          field_starts
 P48   promontory          repair          +0.3        0             +5.0        -         -       86,718  -          field_starts
+P48   promontory          eco             +5.6        0             -5.3        -         0       86,718  -          field_starts
+P48   promontory          final           +5.6        0             -5.3        -         0       86,718  82.82      field_starts
+P48   promontory          sign-off        +2.2        0             -5.3        -         0       86,718  82.82      field_starts
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -317,8 +320,17 @@ THREADS=14``, commit 0568877, 7 min), on the extracted parasitics with
 Steiner estimates for the 1,462 changed nets, whose hold figure includes
 the 20 ps margin at the tile pins. The round ran first at commit 29322ec
 without that margin (467 cells added, 827 nets changed, the same
-figures). The shift round, which routes every signal net again, and every
-stage after it were not run.
+figures). The shift round ran on 2026-12-24 at commit 38d6e4e (``make
+promontory-repair THREADS=14``, 223 min, of which 217 min the route of
+every signal net, 0 violations after 40 iterations), then ``make
+promontory THREADS=14`` (ECO 6 min, finish, views, GDS and picture, 17
+min in all). Its eco row is the ECO stage's reading on the shift round's
+extraction, its final row the final stage's, and its sign-off row a whole
+run of the command with ``--record`` (6 cores beside other work), which
+fails hold at FF by 5.3 ps at one scan input, slew at two output buffers'
+inputs and the crossings check at a chain that ends on a synchroniser's
+first stage (``runs/field_starts.rst``, section 4). Its leakage recovery
+was started but not finished within the session.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x
