@@ -260,9 +260,11 @@ passed on P48.
 
 Each of the three misses needs a cell added or enlarged and a route of
 the changed nets, and on the top the repair routes every signal net again
-(3.6 h on this machine). The leakage recovery on P48 was started and not
-finished within the session, so its sign-off and flat check have not
-run.
+(3.6 h on this machine). The leakage recovery on P48 (P48L, ``make
+promontory-leakage THREADS=4``) swapped 1,065 cells, took TT leakage from
+1.05233 to 1.05076 mW and reads hold -2.0 ps at FF in ``func`` on its own
+reading, the same scan input; its sign-off run and flat check had not
+ended within the session.
 
 The floorplan and scan check (``make promontory-check``) ran on the top
 for the first time, on P48's placed database. It passed the outline

@@ -330,7 +330,11 @@ run of the command with ``--record`` (6 cores beside other work), which
 fails hold at FF by 5.3 ps at one scan input, slew at two output buffers'
 inputs and the crossings check at a chain that ends on a synchroniser's
 first stage (``runs/field_starts.rst``, section 4). Its leakage recovery
-was started but not finished within the session.
+P48L (``make promontory-leakage THREADS=4``, 67 min beside the sign-off
+run) swapped 1,065 cells (1,046 LVT to RVT, 9 SLVT to RVT, 10 SLVT to
+LVT) and took TT leakage from 1.05233 to 1.05076 mW; on its own reading
+setup is +5.7 ps at SS and hold -2.0 ps at FF in ``func``. Its sign-off
+run had not ended within the session.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x
