@@ -111,9 +111,12 @@ $$($(1)_OUT)/repair/$(1).odb: $$($(1)_OUT)/repair/func/$(1).odb
 $(1)-repair: $$($(1)_OUT)/repair/$(1).odb
 
 # Electrical fixes by flavour swaps on the repaired database, for a block
-# that sets BLOCK_ECO; the finish then reads the swapped database.
+# that sets BLOCK_ECO, and for a block that names a script in
+# BLOCK_ROUTE_ECO, fixes by added cells and a route of the nets that they
+# change; the finish reads the last of these databases.
 $(if $($(1)_ECO),$$(eval $$(call eco_stage,$(1))))
-$$(eval $$(call openroad_stage,$(1),final,$(if $($(1)_ECO),eco,repair)/$(1).odb,flow/finish.tcl,$(if $($(1)_ECO),FLOW_FINISH_INPUT=eco)))
+$(if $($(1)_ROUTE_ECO),$$(eval $$(call route_eco_stage,$(1))))
+$$(eval $$(call openroad_stage,$(1),final,$(call finish_input,$(1))/$(1).odb,flow/finish.tcl,$(if $(filter-out repair,$(call finish_input,$(1))),FLOW_FINISH_INPUT=$(call finish_input,$(1)))))
 
 # Timing views, one corner a session, and the GDS
 $(1)-views: $$(foreach corner,ss tt ff,$$($(1)_OUT)/views/$(1)_$$(corner).lib)
@@ -201,6 +204,21 @@ $$($(1)_OUT)/eco/$(1).odb: $$($(1)_OUT)/eco/inputs.sha
 	time $$($(1)_ENV) FLOW_MODE=shift $(OPENROAD) flow/eco.tcl > $$(@D)/shift.log 2>&1 || { tail -20 $$(@D)/shift.log; exit 1; }
 $(1)-eco: $$($(1)_OUT)/eco/$(1).odb
 endef
+
+# $(call route_eco_stage,BLOCK): the block's script BLOCK_ROUTE_ECO on the
+# electrical ECO's database, one session
+define route_eco_stage
+.PHONY: $(1)-route_eco
+$$($(1)_OUT)/route_eco/inputs.sha: $$($(1)_OUT)/eco/$(1).odb FORCE
+	$$(call stamp,$$@,$$< $$($(1)_OUT)/repair/shift/$(1).spef $$($(1)_ROUTE_ECO) $$($(1)_FILES),$$($(1)_SETUP),$(SECTIONS_eco),$$(OPENROAD_VERSION))
+$$($(1)_OUT)/route_eco/$(1).odb: $$($(1)_OUT)/route_eco/inputs.sha
+	rm -f $$@
+	time $$($(1)_ENV) $(OPENROAD) $$($(1)_ROUTE_ECO) > $$(@D)/route_eco.log 2>&1 || { tail -20 $$(@D)/route_eco.log; exit 1; }
+$(1)-route_eco: $$($(1)_OUT)/route_eco/$(1).odb
+endef
+
+# $(call finish_input,BLOCK): the stage whose database the finish reads
+finish_input = $(if $($(1)_ROUTE_ECO),route_eco,$(if $($(1)_ECO),eco,repair))
 
 # $(call openroad_stage,BLOCK,STAGE,INPUT,SCRIPT,ENV)
 define openroad_stage

@@ -8,6 +8,9 @@ promontory_GROUTE_SHIFT := flow/promontory/route_shift.tcl
 # Slew and capacitance misses that the repair's detailed route leaves are
 # fixed by flavour swaps on the routed database (flow/eco.tcl)
 promontory_ECO := 1
+# Hold, slew and chain-end misses that the ECO's swaps cannot mend are
+# fixed by added cells and a route of the changed nets
+promontory_ROUTE_ECO := flow/promontory/route_eco.tcl
 $(eval $(call block_flow,promontory))
 
 # The tile is a hard macro of the top: its abstract and timing views are
