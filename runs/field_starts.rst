@@ -266,6 +266,58 @@ promontory-leakage THREADS=4``) swapped 1,065 cells, took TT leakage from
 reading, the same scan input; its sign-off run and flat check had not
 ended within the session.
 
+The route ECO stage (``flow/promontory/route_eco.tcl``, commit 9609c94)
+mends the three misses on the ECO stage's database, and its result is
+P49. It inserted one BUFx2 ahead of the scan input of ``readout_word[78]``
+(hold at FF -5.3 ps, +19.8 ps on the estimate), a BUFx4f half-way along
+each of the two long wires (slew at SS 328.2 and 321.8 ps, 107.9 and 66.6
+ps on the estimate), and swapped the places of chain 84's last two flops,
+so that the chain now ends on the AHB slave's ``bus_hold`` register and
+the synchroniser's first stage feeds that register's scan input, which
+shift mode alone uses. It legalized the three new cells (0.8 um at most)
+and routed the 9 changed nets on the wires of all others (``make
+promontory-route_eco THREADS=14``, 162 min). The router's first
+iteration, which with kept wires routes only nets without them but still
+works over the whole die, took 77 min and left 56 violations, and the
+second 71 min and left none. Its extraction reads the routed scan input at
++8.5 ps of hold at FF and the two buffer inputs at 74.3 and 47.2 ps of
+slew, and the whole top at setup +5.6 ps at SS and hold +2.0 ps at FF in
+``func``, with no slew or capacitance miss.
+
+The final stage of P49 (``make promontory THREADS=14``) reads setup +5.6
+ps at SS and hold +2.0 ps at FF, 86,721 cells and 82.82% of the core. The
+sign-off command's whole run on P49 with ``--record`` (8 cores, commit
+9609c94 with the three pending rows of P48 removed) passes ``slack``
+(setup +3.0 ps at SS, +113.2 ps at TT and +176.0 ps at FF in ``func``,
++411.2 ps at SS in ``shift``; hold +19.7 ps at SS, +10.0 ps at TT and +2.0
+ps at FF in both modes), ``electrical`` and ``crossings``, and every other
+check that it ran (lock, size, placement, design, structure, grid, equiv,
+rtl, bench, coverage, parasitics, corners, macros, LVS, power, routing,
+gatesim, exceptions, clocks, constrained, sdc); ``ir`` stands open as the
+``tool:`` row with the same figures as on P48 (3.6807% on VDD at u_tile4's
+centre node, 3.8729% on VSS at u_tile1's). DRC passes on the deck's 266 windows (its notes put 173,528 markers in
+18 rules that stock blocks break too), and the run ends SIGNOFF OPEN,
+28 checks passed, with ``ir`` open. A first
+whole run on P49 with those rows still in place was stopped once it had
+shown that nothing failed under them any more.
+
+The project's own checks ran on P49: flat timing at SS and FF in both
+modes passes (``func``: setup +3.0 ps at SS, hold +19.7 ps at SS and +2.0
+ps at FF; ``shift``: +411.2 / +44.2 ps at SS, hold +3.0 ps at FF), and so
+do the floorplan and scan check (85 chains), utilization (54.78%),
+channels (8.856 um), the clock check at SS, TT and FF and scan shift
+through the 85 chains, chain 84 included in its new order.
+
+P49's leakage recovery (P49L, ``make promontory-leakage THREADS=4``, 69
+min) swapped 1,064 cells and took TT leakage from 1.05233 to 1.05076 mW;
+its own reading is setup +5.7 ps at SS and hold +2.1 ps at FF in
+``func``, and the Vt mix check passes on it (RVT 96.40%, SLVT 15 cells).
+The flat check on P49L passes ``func`` at FF and ``shift`` at SS and FF
+and misses setup at SS in ``func`` by 2.8 ps on ``result_ready`` into the
+result stream's clock gate, whose input delay counts from the top
+registers' reference at 526.4 ps, the kind of path that missed on P47L.
+The recovery's sign-off run was not made within the session.
+
 The floorplan and scan check (``make promontory-check``) ran on the top
 for the first time, on P48's placed database. It passed the outline
 (0.892:1), utilization, every macro's orientation, the 1,532 signal pins'

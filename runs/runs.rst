@@ -140,6 +140,10 @@ P48   promontory          repair          +0.3        0             +5.0        
 P48   promontory          eco             +5.6        0             -5.3        -         0       86,718  -          field_starts
 P48   promontory          final           +5.6        0             -5.3        -         0       86,718  82.82      field_starts
 P48   promontory          sign-off        +2.2        0             -5.3        -         0       86,718  82.82      field_starts
+P49   promontory          route eco       +5.6        0             +2.0        -         0       86,721  -          field_starts
+P49   promontory          final           +5.6        0             +2.0        -         0       86,721  82.82      field_starts
+P49   promontory          sign-off        +3.0        0             +2.0        -         0       86,721  82.82      field_starts
+P49L  promontory          leakage         +5.7        0             +2.1        -         0       86,721  82.82      field_starts
 ====  ==================  ==============  ==========  ============  ==========  ========  ======  ======  =========  =======================
 
 Hold before the clock tree is read with ideal clocks and is repaired only
@@ -335,6 +339,23 @@ run) swapped 1,065 cells (1,046 LVT to RVT, 9 SLVT to RVT, 10 SLVT to
 LVT) and took TT leakage from 1.05233 to 1.05076 mW; on its own reading
 setup is +5.7 ps at SS and hold -2.0 ps at FF in ``func``. Its sign-off
 run had not ended within the session.
+
+P49 is P48's ECO database after the route ECO stage of commit 9609c94
+(``make promontory-route_eco THREADS=14`` on 2026-12-24, 162 min, of which
+155 min the router's two iterations on the 9 changed nets), which adds a
+hold buffer at the scan input that missed, a repeater on each of the two
+long wires over the slew limit and swaps the last two flops of chain 84
+(``runs/field_starts.rst``, section 4). Its route eco row is the stage's
+reading on its own extraction, and its final row the final stage's
+(``make promontory THREADS=14``, 10 min with views, GDS and picture).
+Its sign-off row is a whole run of the command with ``--record`` (8
+cores, beside the leakage recovery and the own checks), SIGNOFF OPEN with only
+``ir`` open; its DRC figure is the deck's, on 266 windows.
+P49L is its leakage recovery (``make promontory-leakage THREADS=4``, 69
+min beside the sign-off run): 1,064 swaps (1,045 LVT to RVT, 9 SLVT to
+RVT, 10 SLVT to LVT), TT leakage from 1.05233 to 1.05076 mW, and its row
+is the stage's own reading. Its sign-off run was not made within the
+session.
 
 The layout pictures are made by ``make BLOCK-image`` (``flow/image.tcl``)
 and reduced for this folder with ImageMagick (``convert -resize 600x

@@ -28,20 +28,20 @@ correlator_tile.leakage,wire_length_um,139798
 promontory,bench_latency_cycles,12
 promontory,bench_ranking_cycles,1072
 promontory,bench_subfield_cycles,160
-promontory,cell_area_um2,11571.1
+promontory,cell_area_um2,11563.9
 promontory,core_area_um2,128705
 promontory,die_area_um2,129094
 promontory,excepted_endpoints,436
 promontory,exceptions,16
-promontory,hold_slack_ns,0.003911
+promontory,hold_slack_ns,0.002013
 promontory,latency_spread_cycles,0
 promontory,max_delays_ns,0.888
 promontory,period_ns,0.888
-promontory,power_mw,256.345
-promontory,setup_slack_ns,0.009327
-promontory,synth_cells,73585
-promontory,timed_endpoints,53911
-promontory,wire_length_um,796992
+promontory,power_mw,256.499
+promontory,setup_slack_ns,0.002974
+promontory,synth_cells,73352
+promontory,timed_endpoints,54035
+promontory,wire_length_um,790260
 promontory.leakage,bench_latency_cycles,12
 promontory.leakage,bench_ranking_cycles,1072
 promontory.leakage,bench_subfield_cycles,160
